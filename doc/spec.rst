@@ -413,21 +413,23 @@ A sweep of a 384-point window reads 192 words, one a cycle with two lanes.
 When its last read request is issued, the other window's sweep starts at
 once, and each lane copies its sums into a holding register once the sweep's
 last point has passed, so sweeps start 194 cycles apart. The solver update
-(at most 137 cycles) runs while the lanes sweep the other window in flight.
-An eight-sweep window therefore takes about 15 x 194 + 137 cycles from its
+(at most 147 cycles) runs while the lanes sweep the other window in flight.
+An eight-sweep window therefore takes about 15 x 194 + 147 cycles from its
 first read to its result, plus the extraction of its last line and the link.
 The testbench measures the figures in the following table.
 
 ================  ========  ======  ========
 Figure            Measured  Limit   N_LANES
 ================  ========  ======  ========
-window_cycles     3,319     3,600   2
-pass_tail_cycles  6,424     7,500   2
+window_cycles     3,333     3,600   2
+pass_tail_cycles  6,439     7,500   2
 window_cycles     8,827     3,600   1
 pass_tail_cycles  17,611    15,000  1
 ================  ========  ======  ========
 
-One lane misses both limits, so ``N_LANES`` is 2. The sum holding register
+The two-lane figures are the testbench's at the RTL freeze (run r02), and the
+one-lane figures come from run b01. One lane misses both limits, so
+``N_LANES`` is 2. The sum holding register
 takes at most one read word a cycle into the lanes, which the two-lane wheel
 gives, so three lanes are not supported by this sweep logic.
 

@@ -49,8 +49,14 @@ module sce_lane
   localparam int W_SQ_SUM   = 43;
   localparam int W_CR_SUM   = 38;
   localparam int W_ERR_SUM  = 31;
-  localparam int SUM_SPLIT  = 22;
-  localparam int TURN_SLICE = 6;
+  localparam int SUM_LOW    = 15;
+  localparam int SUM_MID    = 29;
+  localparam int TURN_SLICE = 4;
+  localparam int W_PART     = W_TRIG + TURN_SLICE + 1;
+  localparam int W_PAIR     = W_PART + TURN_SLICE + 1;
+  localparam int W_HALF_SUM = W_PAIR + 1;
+  localparam int W_SQ_PART  = W_AXIS + 7;
+  localparam int W_SQ_FOLD  = W_SQ_PART + 7;
 
   localparam logic signed [W_OFFSET-1:0] OFFSET_MIN = {1'b1, {(W_OFFSET-1){1'b0}}};
   localparam logic signed [W_OFFSET-1:0] OFFSET_MAX = {1'b0, {(W_OFFSET-1){1'b1}}};
@@ -66,12 +72,12 @@ module sce_lane
   // cycles after sweep_issued. Each stage therefore loads its parameters,
   // and each sum group is copied to the holding register, when these
   // boundaries reach it. The parameter bus must hold from sweep_start until
-  // the last load, 11 cycles later.
+  // the last load, 12 cycles later.
   localparam int CENTER_LOAD  = 5;
   localparam int ROTATE_LOAD  = 7;
-  localparam int SIZE_LOAD    = 10;
-  localparam int LINEAR_HOLD  = 13;
-  localparam int PRODUCT_HOLD = 15;
+  localparam int SIZE_LOAD    = 11;
+  localparam int LINEAR_HOLD  = 15;
+  localparam int PRODUCT_HOLD = 18;
 
   logic [SIZE_LOAD:0]    start_delay;
   logic [PRODUCT_HOLD:0] issued_delay;
@@ -305,21 +311,21 @@ module sce_lane
   // Rotation
   // --------------------------------------------------------------------------
 
-  // Partial products over three slices of the offset
-  logic                                  slice_clk;
-  logic                                  slice_valid;
-  logic signed [W_TRIG+TURN_SLICE:0]     cos_x_low;
-  logic signed [W_TRIG+TURN_SLICE:0]     sin_y_low;
-  logic signed [W_TRIG+TURN_SLICE:0]     cos_y_low;
-  logic signed [W_TRIG+TURN_SLICE:0]     sin_x_low;
-  logic signed [W_TRIG+TURN_SLICE:0]     cos_x_mid;
-  logic signed [W_TRIG+TURN_SLICE:0]     sin_y_mid;
-  logic signed [W_TRIG+TURN_SLICE:0]     cos_y_mid;
-  logic signed [W_TRIG+TURN_SLICE:0]     sin_x_mid;
-  logic signed [W_TURN-2*TURN_SLICE-1:0] cos_x_high;
-  logic signed [W_TURN-2*TURN_SLICE-1:0] sin_y_high;
-  logic signed [W_TURN-2*TURN_SLICE-1:0] cos_y_high;
-  logic signed [W_TURN-2*TURN_SLICE-1:0] sin_x_high;
+  // Partial products over four slices of the offset, the top one signed
+  function automatic logic signed [TURN_SLICE:0] offset_slice(input logic signed [W_OFFSET-1:0] offset,
+                                                              input int                          index);
+    if (index == 3) begin
+      return offset[W_OFFSET-1:3*TURN_SLICE];
+    end
+    return {1'b0, offset[index*TURN_SLICE +: TURN_SLICE]};
+  endfunction
+
+  logic                     slice_clk;
+  logic                     slice_valid;
+  logic signed [W_PART-1:0] cos_x_part [4];
+  logic signed [W_PART-1:0] sin_y_part [4];
+  logic signed [W_PART-1:0] cos_y_part [4];
+  logic signed [W_PART-1:0] sin_x_part [4];
 
   sce_clock_gate u_slice_gate (
     .clk         (clk),
@@ -330,69 +336,88 @@ module sce_lane
 
   always_ff @(posedge slice_clk or negedge rst_n) begin
     if (!rst_n) begin
-      cos_x_low  <= '0;
-      sin_y_low  <= '0;
-      cos_y_low  <= '0;
-      sin_x_low  <= '0;
-      cos_x_mid  <= '0;
-      sin_y_mid  <= '0;
-      cos_y_mid  <= '0;
-      sin_x_mid  <= '0;
-      cos_x_high <= '0;
-      sin_y_high <= '0;
-      cos_y_high <= '0;
-      sin_x_high <= '0;
+      for (int index = 0; index < 4; index++) begin
+        cos_x_part[index] <= '0;
+        sin_y_part[index] <= '0;
+        cos_y_part[index] <= '0;
+        sin_x_part[index] <= '0;
+      end
     end else begin
-      cos_x_low  <= cosine * $signed({1'b0, offset_x[TURN_SLICE-1:0]});
-      sin_y_low  <= sine * $signed({1'b0, offset_y[TURN_SLICE-1:0]});
-      cos_y_low  <= cosine * $signed({1'b0, offset_y[TURN_SLICE-1:0]});
-      sin_x_low  <= sine * $signed({1'b0, offset_x[TURN_SLICE-1:0]});
-      cos_x_mid  <= cosine * $signed({1'b0, offset_x[2*TURN_SLICE-1:TURN_SLICE]});
-      sin_y_mid  <= sine * $signed({1'b0, offset_y[2*TURN_SLICE-1:TURN_SLICE]});
-      cos_y_mid  <= cosine * $signed({1'b0, offset_y[2*TURN_SLICE-1:TURN_SLICE]});
-      sin_x_mid  <= sine * $signed({1'b0, offset_x[2*TURN_SLICE-1:TURN_SLICE]});
-      cos_x_high <= cosine * $signed(offset_x[W_OFFSET-1:2*TURN_SLICE]);
-      sin_y_high <= sine * $signed(offset_y[W_OFFSET-1:2*TURN_SLICE]);
-      cos_y_high <= cosine * $signed(offset_y[W_OFFSET-1:2*TURN_SLICE]);
-      sin_x_high <= sine * $signed(offset_x[W_OFFSET-1:2*TURN_SLICE]);
+      for (int index = 0; index < 4; index++) begin
+        cos_x_part[index] <= cosine * offset_slice(offset_x, index);
+        sin_y_part[index] <= sine * offset_slice(offset_y, index);
+        cos_y_part[index] <= cosine * offset_slice(offset_y, index);
+        sin_x_part[index] <= sine * offset_slice(offset_x, index);
+      end
     end
   end
 
-  // Products
-  logic                     turn_clk;
-  logic                     turn_valid;
-  logic signed [W_TURN-1:0] turn_cos_x;
-  logic signed [W_TURN-1:0] turn_sin_y;
-  logic signed [W_TURN-1:0] turn_cos_y;
-  logic signed [W_TURN-1:0] turn_sin_x;
+  // Slice pairs
+  logic                     pair_clk;
+  logic                     pair_valid;
+  logic signed [W_PAIR-1:0] cos_x_pair [2];
+  logic signed [W_PAIR-1:0] sin_y_pair [2];
+  logic signed [W_PAIR-1:0] cos_y_pair [2];
+  logic signed [W_PAIR-1:0] sin_x_pair [2];
+
+  sce_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (slice_valid),
+    .test_enable (scan_en),
+    .gclk        (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int index = 0; index < 2; index++) begin
+        cos_x_pair[index] <= '0;
+        sin_y_pair[index] <= '0;
+        cos_y_pair[index] <= '0;
+        sin_x_pair[index] <= '0;
+      end
+    end else begin
+      for (int index = 0; index < 2; index++) begin
+        cos_x_pair[index] <= W_PAIR'(cos_x_part[2*index]) + (W_PAIR'(cos_x_part[2*index+1]) <<< TURN_SLICE);
+        sin_y_pair[index] <= W_PAIR'(sin_y_part[2*index]) + (W_PAIR'(sin_y_part[2*index+1]) <<< TURN_SLICE);
+        cos_y_pair[index] <= W_PAIR'(cos_y_part[2*index]) + (W_PAIR'(cos_y_part[2*index+1]) <<< TURN_SLICE);
+        sin_x_pair[index] <= W_PAIR'(sin_x_part[2*index]) + (W_PAIR'(sin_x_part[2*index+1]) <<< TURN_SLICE);
+      end
+    end
+  end
+
+  // Low and high halves of u = c x + s y and v = c y - s x
+  logic                         turn_clk;
+  logic                         turn_valid;
+  logic signed [W_HALF_SUM-1:0] turn_u [2];
+  logic signed [W_HALF_SUM-1:0] turn_v [2];
 
   sce_clock_gate u_turn_gate (
     .clk         (clk),
-    .enable      (slice_valid),
+    .enable      (pair_valid),
     .test_enable (scan_en),
     .gclk        (turn_clk)
   );
 
   always_ff @(posedge turn_clk or negedge rst_n) begin
     if (!rst_n) begin
-      turn_cos_x <= '0;
-      turn_sin_y <= '0;
-      turn_cos_y <= '0;
-      turn_sin_x <= '0;
+      for (int index = 0; index < 2; index++) begin
+        turn_u[index] <= '0;
+        turn_v[index] <= '0;
+      end
     end else begin
-      turn_cos_x <= W_TURN'(cos_x_low) + (W_TURN'(cos_x_mid) <<< TURN_SLICE) + (W_TURN'(cos_x_high) <<< (2 * TURN_SLICE));
-      turn_sin_y <= W_TURN'(sin_y_low) + (W_TURN'(sin_y_mid) <<< TURN_SLICE) + (W_TURN'(sin_y_high) <<< (2 * TURN_SLICE));
-      turn_cos_y <= W_TURN'(cos_y_low) + (W_TURN'(cos_y_mid) <<< TURN_SLICE) + (W_TURN'(cos_y_high) <<< (2 * TURN_SLICE));
-      turn_sin_x <= W_TURN'(sin_x_low) + (W_TURN'(sin_x_mid) <<< TURN_SLICE) + (W_TURN'(sin_x_high) <<< (2 * TURN_SLICE));
+      for (int index = 0; index < 2; index++) begin
+        turn_u[index] <= W_HALF_SUM'(cos_x_pair[index]) + W_HALF_SUM'(sin_y_pair[index]);
+        turn_v[index] <= W_HALF_SUM'(cos_y_pair[index]) - W_HALF_SUM'(sin_x_pair[index]);
+      end
     end
   end
 
-  // Sums
+  // Axes
   logic signed [W_ROTATE-1:0] rotate_u;
   logic signed [W_ROTATE-1:0] rotate_v;
 
-  assign rotate_u = W_ROTATE'(turn_cos_x) + W_ROTATE'(turn_sin_y);
-  assign rotate_v = W_ROTATE'(turn_cos_y) - W_ROTATE'(turn_sin_x);
+  assign rotate_u = W_ROTATE'(turn_u[0]) + (W_ROTATE'(turn_u[1]) <<< (2 * TURN_SLICE));
+  assign rotate_v = W_ROTATE'(turn_v[0]) + (W_ROTATE'(turn_v[1]) <<< (2 * TURN_SLICE));
 
   logic                     axis_clk;
   logic                     axis_valid;
@@ -470,6 +495,31 @@ module sce_lane
     end
   end
 
+  logic                     pick_clk;
+  logic                     pick_valid;
+  logic                     pick_vertical;
+  logic signed [W_AXIS-1:0] pick_axis;
+  logic signed [W_AXIS-1:0] pick_error;
+
+  sce_clock_gate u_pick_gate (
+    .clk         (clk),
+    .enable      (gap_valid),
+    .test_enable (scan_en),
+    .gclk        (pick_clk)
+  );
+
+  always_ff @(posedge pick_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_vertical <= 1'b0;
+      pick_axis     <= '0;
+      pick_error    <= '0;
+    end else begin
+      pick_vertical <= vertical;
+      pick_axis     <= vertical ? gap_v_axis : gap_u_axis;
+      pick_error    <= error;
+    end
+  end
+
   logic                        side_clk;
   logic                        side_valid;
   logic                        side_vertical;
@@ -478,7 +528,7 @@ module sce_lane
 
   sce_clock_gate u_side_gate (
     .clk         (clk),
-    .enable      (gap_valid),
+    .enable      (pick_valid),
     .test_enable (scan_en),
     .gclk        (side_clk)
   );
@@ -489,14 +539,14 @@ module sce_lane
       side_axis     <= '0;
       side_residual <= '0;
     end else begin
-      side_vertical <= vertical;
-      side_axis     <= vertical ? gap_v_axis : gap_u_axis;
-      if (error < ERROR_MIN) begin
+      side_vertical <= pick_vertical;
+      side_axis     <= pick_axis;
+      if (pick_error < ERROR_MIN) begin
         side_residual <= W_RESIDUE'(ERROR_MIN);
-      end else if (error > ERROR_MAX) begin
+      end else if (pick_error > ERROR_MAX) begin
         side_residual <= W_RESIDUE'(ERROR_MAX);
       end else begin
-        side_residual <= W_RESIDUE'(error);
+        side_residual <= W_RESIDUE'(pick_error);
       end
     end
   end
@@ -505,12 +555,11 @@ module sce_lane
   // Products
   // --------------------------------------------------------------------------
 
-  // Partial products over the low and high bits of the second operand
+  // Partial products over slices of the second operand
   logic                        partial_clk;
   logic                        partial_valid;
   logic                        partial_vertical;
-  logic signed [W_AXIS+9:0]    square_low;
-  logic signed [W_AXIS+8:0]    square_high;
+  logic signed [W_SQ_PART-1:0] square_part [3];
   logic signed [W_AXIS+6:0]    cross_low;
   logic signed [W_AXIS+5:0]    cross_high;
   logic signed [W_RESIDUE+6:0] error_low;
@@ -526,20 +575,54 @@ module sce_lane
   always_ff @(posedge partial_clk or negedge rst_n) begin
     if (!rst_n) begin
       partial_vertical <= 1'b0;
-      square_low       <= '0;
-      square_high      <= '0;
+      square_part[0]   <= '0;
+      square_part[1]   <= '0;
+      square_part[2]   <= '0;
       cross_low        <= '0;
       cross_high       <= '0;
       error_low        <= '0;
       error_high       <= '0;
     end else begin
       partial_vertical <= side_vertical;
-      square_low       <= side_axis * $signed({1'b0, side_axis[8:0]});
-      square_high      <= side_axis * $signed(side_axis[W_AXIS-1:9]);
+      square_part[0]   <= side_axis * $signed({1'b0, side_axis[5:0]});
+      square_part[1]   <= side_axis * $signed({1'b0, side_axis[11:6]});
+      square_part[2]   <= side_axis * $signed(side_axis[W_AXIS-1:12]);
       cross_low        <= side_axis * $signed({1'b0, side_residual[5:0]});
       cross_high       <= side_axis * $signed(side_residual[W_RESIDUE-1:6]);
       error_low        <= side_residual * $signed({1'b0, side_residual[5:0]});
       error_high       <= side_residual * $signed(side_residual[W_RESIDUE-1:6]);
+    end
+  end
+
+  // Lower square slices, cross and squared residual
+  logic                        fold_clk;
+  logic                        fold_valid;
+  logic                        fold_vertical;
+  logic signed [W_SQ_FOLD-1:0] fold_square;
+  logic signed [W_SQ_PART-1:0] fold_square_top;
+  logic signed [W_CROSS-1:0]   fold_cross;
+  logic        [W_ERROR-1:0]   fold_error;
+
+  sce_clock_gate u_fold_gate (
+    .clk         (clk),
+    .enable      (partial_valid),
+    .test_enable (scan_en),
+    .gclk        (fold_clk)
+  );
+
+  always_ff @(posedge fold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fold_vertical   <= 1'b0;
+      fold_square     <= '0;
+      fold_square_top <= '0;
+      fold_cross      <= '0;
+      fold_error      <= '0;
+    end else begin
+      fold_vertical   <= partial_vertical;
+      fold_square     <= W_SQ_FOLD'(square_part[0]) + (W_SQ_FOLD'(square_part[1]) <<< 6);
+      fold_square_top <= square_part[2];
+      fold_cross      <= W_CROSS'(W_CROSS'(cross_low) + (W_CROSS'(cross_high) <<< 6));
+      fold_error      <= W_ERROR'(W_ERROR'(error_low) + (W_ERROR'(error_high) <<< 6));
     end
   end
 
@@ -552,7 +635,7 @@ module sce_lane
 
   sce_clock_gate u_product_gate (
     .clk         (clk),
-    .enable      (partial_valid),
+    .enable      (fold_valid),
     .test_enable (scan_en),
     .gclk        (product_clk)
   );
@@ -564,10 +647,10 @@ module sce_lane
       product_cross    <= '0;
       product_error    <= '0;
     end else begin
-      product_vertical <= partial_vertical;
-      product_square   <= W_SQUARE'(W_SQUARE'(square_low) + (W_SQUARE'(square_high) <<< 9));
-      product_cross    <= W_CROSS'(W_CROSS'(cross_low) + (W_CROSS'(cross_high) <<< 6));
-      product_error    <= W_ERROR'(W_ERROR'(error_low) + (W_ERROR'(error_high) <<< 6));
+      product_vertical <= fold_vertical;
+      product_square   <= W_SQUARE'(W_SQUARE'(fold_square) + (W_SQUARE'(fold_square_top) <<< 12));
+      product_cross    <= fold_cross;
+      product_error    <= fold_error;
     end
   end
 
@@ -580,47 +663,61 @@ module sce_lane
       delta_valid   <= 1'b0;
       offset_valid  <= 1'b0;
       slice_valid   <= 1'b0;
+      pair_valid    <= 1'b0;
       turn_valid    <= 1'b0;
       axis_valid    <= 1'b0;
       gap_valid     <= 1'b0;
+      pick_valid    <= 1'b0;
       side_valid    <= 1'b0;
       partial_valid <= 1'b0;
+      fold_valid    <= 1'b0;
       product_valid <= 1'b0;
     end else begin
       delta_valid   <= point_valid;
       offset_valid  <= delta_valid;
       slice_valid   <= offset_valid;
-      turn_valid    <= slice_valid;
+      pair_valid    <= slice_valid;
+      turn_valid    <= pair_valid;
       axis_valid    <= turn_valid;
       gap_valid     <= axis_valid;
-      side_valid    <= gap_valid;
+      pick_valid    <= gap_valid;
+      side_valid    <= pick_valid;
       partial_valid <= side_valid;
-      product_valid <= partial_valid;
+      fold_valid    <= partial_valid;
+      product_valid <= fold_valid;
     end
   end
 
-  assign busy = high_pending || point_full || delta_valid || offset_valid || slice_valid || turn_valid
-             || axis_valid || gap_valid || side_valid || partial_valid || product_valid;
+  assign busy = high_pending || point_full || delta_valid || offset_valid || slice_valid || pair_valid
+             || turn_valid || axis_valid || gap_valid || pick_valid || side_valid || partial_valid
+             || fold_valid || product_valid;
 
   // --------------------------------------------------------------------------
   // Accumulators
   // --------------------------------------------------------------------------
 
-  // Carry-select add of the upper bits, to keep the carry chains of the
-  // wide sums short. The select is written as and-or so that synthesis does
-  // not share the two upper adders.
+  // Carry-select add in three blocks, to keep the carry chains of the wide
+  // sums short. The selects are written as and-or so that synthesis does not
+  // share the upper adders.
   function automatic logic [W_SQ_SUM-1:0] split_add(input logic [W_SQ_SUM-1:0] sum,
                                                     input logic [W_SQ_SUM-1:0] addend);
-    logic [SUM_SPLIT:0]            low;
-    logic [W_SQ_SUM-SUM_SPLIT-1:0] high_carry_clear;
-    logic [W_SQ_SUM-SUM_SPLIT-1:0] high_carry_set;
-    logic [W_SQ_SUM-SUM_SPLIT-1:0] high;
-    low              = {1'b0, sum[SUM_SPLIT-1:0]} + {1'b0, addend[SUM_SPLIT-1:0]};
-    high_carry_clear = sum[W_SQ_SUM-1:SUM_SPLIT] + addend[W_SQ_SUM-1:SUM_SPLIT];
-    high_carry_set   = sum[W_SQ_SUM-1:SUM_SPLIT] + addend[W_SQ_SUM-1:SUM_SPLIT] + 1'b1;
-    high             = ({(W_SQ_SUM-SUM_SPLIT){low[SUM_SPLIT]}} & high_carry_set)
-                     | ({(W_SQ_SUM-SUM_SPLIT){!low[SUM_SPLIT]}} & high_carry_clear);
-    return {high, low[SUM_SPLIT-1:0]};
+    logic [SUM_LOW:0]               low;
+    logic [SUM_MID-SUM_LOW:0]       mid_carry_clear;
+    logic [SUM_MID-SUM_LOW:0]       mid_carry_set;
+    logic [SUM_MID-SUM_LOW:0]       mid;
+    logic [W_SQ_SUM-SUM_MID-1:0]    high_carry_clear;
+    logic [W_SQ_SUM-SUM_MID-1:0]    high_carry_set;
+    logic [W_SQ_SUM-SUM_MID-1:0]    high;
+    low              = {1'b0, sum[SUM_LOW-1:0]} + {1'b0, addend[SUM_LOW-1:0]};
+    mid_carry_clear  = {1'b0, sum[SUM_MID-1:SUM_LOW]} + {1'b0, addend[SUM_MID-1:SUM_LOW]};
+    mid_carry_set    = {1'b0, sum[SUM_MID-1:SUM_LOW]} + {1'b0, addend[SUM_MID-1:SUM_LOW]} + 1'b1;
+    mid              = ({(SUM_MID-SUM_LOW+1){low[SUM_LOW]}} & mid_carry_set)
+                     | ({(SUM_MID-SUM_LOW+1){!low[SUM_LOW]}} & mid_carry_clear);
+    high_carry_clear = sum[W_SQ_SUM-1:SUM_MID] + addend[W_SQ_SUM-1:SUM_MID];
+    high_carry_set   = sum[W_SQ_SUM-1:SUM_MID] + addend[W_SQ_SUM-1:SUM_MID] + 1'b1;
+    high             = ({(W_SQ_SUM-SUM_MID){mid[SUM_MID-SUM_LOW]}} & high_carry_set)
+                     | ({(W_SQ_SUM-SUM_MID){!mid[SUM_MID-SUM_LOW]}} & high_carry_clear);
+    return {high, mid[SUM_MID-SUM_LOW-1:0], low[SUM_LOW-1:0]};
   endfunction
 
   // At a hold strobe the finished sums move to the holding register and the

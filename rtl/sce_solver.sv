@@ -62,6 +62,10 @@ module sce_solver
   localparam int W_MUL_B       = 26;
   localparam int W_MUL_P       = W_MUL_A + W_MUL_B;
   localparam int MUL_SPLIT     = 14;
+  localparam int MUL_SLICE     = 5;
+  localparam int MUL_SLICES    = 5;
+  localparam int W_MUL_PART    = W_MUL_A + MUL_SLICE + 1;
+  localparam int W_MUL_PAIR    = W_MUL_PART + MUL_SLICE + 1;
 
   // --------------------------------------------------------------------------
   // Sequence
@@ -519,59 +523,96 @@ module sce_solver
     end
   end
 
-  // Partial products of the low and high bits of a and 9-bit slices of b
-  logic signed [MUL_SPLIT+10:0]        slice_low_0;
-  logic signed [MUL_SPLIT+10:0]        slice_low_1;
-  logic signed [MUL_SPLIT+8:0]         slice_low_2;
-  logic signed [W_MUL_A-MUL_SPLIT+9:0] slice_high_0;
-  logic signed [W_MUL_A-MUL_SPLIT+9:0] slice_high_1;
-  logic signed [W_MUL_A-MUL_SPLIT+7:0] slice_high_2;
-  logic signed [MUL_SPLIT:0]           operand_a_low;
-  logic signed [W_MUL_A-MUL_SPLIT-1:0] operand_a_high;
-  logic                                slice_valid;
-  target_t                             slice_target;
+  // Partial products of the low and high bits of a and 5-bit slices of b,
+  // the top slice signed
+  function automatic logic signed [MUL_SLICE:0] operand_b_slice(input logic signed [W_MUL_B-1:0] operand,
+                                                                input int                        index);
+    if (index == MUL_SLICES - 1) begin
+      return operand[W_MUL_B-1:(MUL_SLICES-1)*MUL_SLICE];
+    end
+    return {1'b0, operand[index*MUL_SLICE +: MUL_SLICE]};
+  endfunction
+
+  logic signed [MUL_SPLIT+MUL_SLICE+1:0]         slice_low [MUL_SLICES];
+  logic signed [W_MUL_A-MUL_SPLIT+MUL_SLICE:0]   slice_high [MUL_SLICES];
+  logic signed [MUL_SPLIT:0]                     operand_a_low;
+  logic signed [W_MUL_A-MUL_SPLIT-1:0]           operand_a_high;
+  logic                                          slice_valid;
+  target_t                                       slice_target;
 
   assign operand_a_low  = $signed({1'b0, operand_a[MUL_SPLIT-1:0]});
   assign operand_a_high = operand_a[W_MUL_A-1:MUL_SPLIT];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slice_low_0  <= '0;
-      slice_low_1  <= '0;
-      slice_low_2  <= '0;
-      slice_high_0 <= '0;
-      slice_high_1 <= '0;
-      slice_high_2 <= '0;
+      for (int index = 0; index < MUL_SLICES; index++) begin
+        slice_low[index]  <= '0;
+        slice_high[index] <= '0;
+      end
       slice_target <= TO_T1;
     end else begin
-      slice_low_0  <= operand_a_low * $signed({1'b0, operand_b[8:0]});
-      slice_low_1  <= operand_a_low * $signed({1'b0, operand_b[17:9]});
-      slice_low_2  <= operand_a_low * $signed(operand_b[25:18]);
-      slice_high_0 <= operand_a_high * $signed({1'b0, operand_b[8:0]});
-      slice_high_1 <= operand_a_high * $signed({1'b0, operand_b[17:9]});
-      slice_high_2 <= operand_a_high * $signed(operand_b[25:18]);
+      for (int index = 0; index < MUL_SLICES; index++) begin
+        slice_low[index]  <= operand_a_low * operand_b_slice(operand_b, index);
+        slice_high[index] <= operand_a_high * operand_b_slice(operand_b, index);
+      end
       slice_target <= operand_target;
     end
   end
 
-  // Partial products of a and the slices of b
-  logic signed [W_MUL_A+9:0] partial_0;
-  logic signed [W_MUL_A+9:0] partial_1;
-  logic signed [W_MUL_A+7:0] partial_2;
-  logic                      partial_valid;
-  target_t                   partial_target;
+  // Products of a and the slices of b
+  logic signed [W_MUL_PART-1:0] partial [MUL_SLICES];
+  logic                         partial_valid;
+  target_t                      partial_target;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      partial_0      <= '0;
-      partial_1      <= '0;
-      partial_2      <= '0;
+      for (int index = 0; index < MUL_SLICES; index++) begin
+        partial[index] <= '0;
+      end
       partial_target <= TO_T1;
     end else begin
-      partial_0      <= (W_MUL_A+10)'(slice_low_0) + ((W_MUL_A+10)'(slice_high_0) <<< MUL_SPLIT);
-      partial_1      <= (W_MUL_A+10)'(slice_low_1) + ((W_MUL_A+10)'(slice_high_1) <<< MUL_SPLIT);
-      partial_2      <= (W_MUL_A+8)'(slice_low_2) + ((W_MUL_A+8)'(slice_high_2) <<< MUL_SPLIT);
+      for (int index = 0; index < MUL_SLICES; index++) begin
+        partial[index] <= W_MUL_PART'(slice_low[index]) + (W_MUL_PART'(slice_high[index]) <<< MUL_SPLIT);
+      end
       partial_target <= slice_target;
+    end
+  end
+
+  // Pairs of slice products, then the pairs, then the top slice
+  logic signed [W_MUL_PAIR-1:0] pair_low;
+  logic signed [W_MUL_PAIR-1:0] pair_high;
+  logic signed [W_MUL_PART-1:0] pair_top;
+  logic                         pair_valid;
+  target_t                      pair_target;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_low    <= '0;
+      pair_high   <= '0;
+      pair_top    <= '0;
+      pair_target <= TO_T1;
+    end else begin
+      pair_low    <= W_MUL_PAIR'(partial[0]) + (W_MUL_PAIR'(partial[1]) <<< MUL_SLICE);
+      pair_high   <= W_MUL_PAIR'(partial[2]) + (W_MUL_PAIR'(partial[3]) <<< MUL_SLICE);
+      pair_top    <= partial[4];
+      pair_target <= partial_target;
+    end
+  end
+
+  logic signed [W_MUL_P-1:0]    quad;
+  logic signed [W_MUL_PART-1:0] quad_top;
+  logic                         quad_valid;
+  target_t                      quad_target;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quad        <= '0;
+      quad_top    <= '0;
+      quad_target <= TO_T1;
+    end else begin
+      quad        <= W_MUL_P'(pair_low) + (W_MUL_P'(pair_high) <<< (2 * MUL_SLICE));
+      quad_top    <= pair_top;
+      quad_target <= pair_target;
     end
   end
 
@@ -585,8 +626,8 @@ module sce_solver
       product        <= '0;
       product_target <= TO_T1;
     end else begin
-      product        <= W_MUL_P'(partial_0) + (W_MUL_P'(partial_1) <<< 9) + (W_MUL_P'(partial_2) <<< 18);
-      product_target <= partial_target;
+      product        <= quad + (W_MUL_P'(quad_top) <<< (4 * MUL_SLICE));
+      product_target <= quad_target;
     end
   end
 
@@ -595,18 +636,22 @@ module sce_solver
       operand_valid <= 1'b0;
       slice_valid   <= 1'b0;
       partial_valid <= 1'b0;
+      pair_valid    <= 1'b0;
+      quad_valid    <= 1'b0;
       product_valid <= 1'b0;
     end else begin
       operand_valid <= mul_issue;
       slice_valid   <= operand_valid;
       partial_valid <= slice_valid;
-      product_valid <= partial_valid;
+      pair_valid    <= partial_valid;
+      quad_valid    <= pair_valid;
+      product_valid <= quad_valid;
     end
   end
 
   logic mul_busy;
 
-  assign mul_busy = operand_valid || slice_valid || partial_valid || product_valid;
+  assign mul_busy = operand_valid || slice_valid || partial_valid || pair_valid || quad_valid || product_valid;
 
   // --------------------------------------------------------------------------
   // Product write-back

@@ -66,11 +66,11 @@ module sce_sweep
   localparam logic signed [W_TRIG-1:0] COS_START = 17'sd32770;
   localparam logic signed [W_TRIG-1:0] SIN_START = -17'sd1;
 
-  // The lanes copy a sweep's first-order sums to their holding registers 14
-  // cycles after sweep_issued and the products 16 cycles after it. The first
-  // select (the counts) comes 15 cycles after sweep_issued, and the first
+  // The lanes copy a sweep's first-order sums to their holding registers 16
+  // cycles after sweep_issued and the products 19 cycles after it. The first
+  // select (the counts) comes 17 cycles after sweep_issued, and the first
   // product (svv, select 3) three cycles later.
-  localparam logic [3:0] HOLD_CYCLES = 4'd13;
+  localparam logic [3:0] HOLD_CYCLES = 4'd15;
 
   typedef enum logic [1:0] {
     CTX_FREE,
