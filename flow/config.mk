@@ -81,7 +81,10 @@ export MAX_ROUTING_LAYER = Metal5
 # Placement
 # -----------------------------------------------------------------------------
 
-export PLACE_DENSITY         = 0.45
+# Logic packed to 0.60 instead of spread over the whole core: on the same
+# netlist the placed slack before repair went from -4.885 to -0.938 ns and
+# the wire length fell by a tenth, at equal routing congestion (run p06)
+export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = flow/place.tcl
 
 # -----------------------------------------------------------------------------
