@@ -6,7 +6,7 @@ SIGNOFF   ?= signoff
 CONFIG    := signoff/sce.toml
 PYTHON    ?= python3
 
-.PHONY: all ci cases cases-check bench function lock early xcheck picture clean
+.PHONY: all ci cases cases-check bench function lock early xcheck picture signoff clean
 
 all: place
 
@@ -59,6 +59,10 @@ picture:
 # Constraints and taps of the placed database, judged before routing
 early: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb
+
+# Build to GDS, own layout checks and the full sign-off run
+signoff:
+	bash scripts/signoff.sh
 
 clean:
 	rm -rf build/orfs build/signoff build/ci
