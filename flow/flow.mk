@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) \
        SCE_RTL_FILES="$(SCE_RTL_FILES)"
 
-.PHONY: synth floorplan place scan detail-place cts route final ci-flow ci-flow-selftest check-floorplan check-floorplan-selftest
+.PHONY: synth floorplan core-size place scan detail-place cts route eco final ci-flow ci-flow-selftest check-floorplan check-floorplan-selftest
 .PHONY: check-tm2 check-tm2-selftest clock-report clock-report-selftest scan-shift scan-shift-selftest
 
 # -----------------------------------------------------------------------------
@@ -58,11 +58,14 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 FLOW_FLOORPLAN_FILES = flow/core_size.tcl flow/floorplan.tcl flow/sce.pins flow/scan.tcl \
                        flow/pdn.tcl flow/tracks.tcl flow/config.mk
 
-$(FLOW_WORK)/sce_core.mk: $(FLOW_RESULTS)/1_synth.odb flow/core_size.tcl flow/scan.tcl flow/config.mk
-	$(ORFS) run RUN_SCRIPT=flow/core_size.tcl RUN_LOG_NAME_STEM=2_0_core_size
-
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_WORK)/sce_core.mk $(FLOW_FLOORPLAN_FILES)
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_FLOORPLAN_FILES)
 	$(ORFS) do-floorplan
+
+# Boxes that the present netlist would give, beside the fixed ones
+core-size: $(FLOW_RESULTS)/1_synth.odb
+	$(ORFS) run RUN_SCRIPT=flow/core_size.tcl RUN_LOG_NAME_STEM=2_0_core_size
+	cat $(FLOW_WORK)/sce_core.mk
+	grep -E '^export (DIE|CORE)_AREA' flow/config.mk
 
 # -----------------------------------------------------------------------------
 # Global placement and its timing report
@@ -107,6 +110,8 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/clock.tcl flow/clock
 
 route: $(FLOW_RESULTS)/5_2_route.odb
 
+eco: $(FLOW_RESULTS)/6_1_fill.odb
+
 final: $(FLOW_RESULTS)/6_final.gds
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/route.tcl flow/antenna.tcl
@@ -115,8 +120,15 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/route.tcl flow/anten
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_2_route.odb
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Repair on the extracted routed database, in place of the density fill step
+$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_final.sdc do-6_report
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(ORFS) do-gds
