@@ -87,14 +87,21 @@ set host_scan_in  [get_ports {scan_in[7]}]
 set host_scan_out [get_ports {scan_out[7]}]
 set scan_enable   [get_ports scan_en]
 
-set_input_delay  {*}$pix_clock  -max $pix_scan_delay  $pix_scan_in
-set_input_delay  {*}$pix_clock  -min 0.0              $pix_scan_in
-set_output_delay {*}$pix_clock  -max $pix_scan_delay  $pix_scan_out
-set_output_delay {*}$pix_clock  -min 0.0              $pix_scan_out
-set_input_delay  {*}$host_clock -max $host_scan_delay $host_scan_in
-set_input_delay  {*}$host_clock -min 0.0              $host_scan_in
-set_output_delay {*}$host_clock -max $host_scan_delay $host_scan_out
-set_output_delay {*}$host_clock -min 0.0              $host_scan_out
+# The chains carry no functional data, so functional mode gives the scan
+# ports no budget. Their outputs still toggle there, and are not timed.
+if {$sce_mode ne "func"} {
+    set_input_delay  {*}$pix_clock  -max $pix_scan_delay  $pix_scan_in
+    set_input_delay  {*}$pix_clock  -min 0.0              $pix_scan_in
+    set_output_delay {*}$pix_clock  -max $pix_scan_delay  $pix_scan_out
+    set_output_delay {*}$pix_clock  -min 0.0              $pix_scan_out
+    set_input_delay  {*}$host_clock -max $host_scan_delay $host_scan_in
+    set_input_delay  {*}$host_clock -min 0.0              $host_scan_in
+    set_output_delay {*}$host_clock -max $host_scan_delay $host_scan_out
+    set_output_delay {*}$host_clock -min 0.0              $host_scan_out
+} else {
+    # scan_out is read by the tester in shift mode only
+    set_false_path -to [get_ports {scan_out[*]}]
+}
 
 # scan_en is launched against clk_pix alone. Its paths to the clk_host flops
 # of chain 7 are crossings, bounded below like every other crossing, because
@@ -116,8 +123,11 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_host] 
 
 # scan_en counts from the mean clk_pix arrival at the registers, so its bound
 # into the clk_host flops of chain 7 keeps the clock latency on both sides,
-# where the bound above would charge it to the launch alone
-set_max_delay $crossing_bound -from [get_ports scan_en] -to [get_clocks clk_host]
+# where the bound above would charge it to the launch alone. The modes hold
+# scan_en constant, so only the flow, which leaves it free, needs the bound.
+if {$sce_mode eq "flow"} {
+    set_max_delay $crossing_bound -from [get_ports scan_en] -to [get_clocks clk_host]
+}
 
 # The synchronizers settle the crossings, so no hold check applies across them
 set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks clk_host]
