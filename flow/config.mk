@@ -57,8 +57,11 @@ export SYNTH_ARGS             = -booth
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# Die and core boxes come from the netlist's area (core_size.tcl)
--include $(WORK_HOME)/sce_core.mk
+# Die and core, fixed at the RTL freeze. flow/core_size.tcl derives them
+# from the scan- and tie-inserted cell area and the SRAMs at 52% and 4.5:1
+# (make core-size prints the boxes of the present netlist).
+export DIE_AREA  = 0 0 5367.84 1202.04
+export CORE_AREA = 7.68 7.56 5360.16 1194.48
 
 export SCE_UTILIZATION = 0.52
 export SCE_ASPECT      = 4.5
