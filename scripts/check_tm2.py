@@ -39,6 +39,9 @@ def layer_region(layout, top, number):
     for index in layout.layer_indexes():
         if layout.get_info(index).layer == number:
             region.insert(top.begin_shapes_rec(index))
+    # Shapes that carry different properties (the flow's net names) would
+    # otherwise stay apart in the merge
+    region.remove_properties()
     region.merge()
     return region
 

@@ -14,6 +14,8 @@ CASES = {
     "tm2_narrow": ("TM2", [(134, 0, 0, 2, 20)]),
     "tm1_space": ("TM1.b", [(126, 0, 0, 4, 200), (126, 5, 0, 4, 200)]),
     "tm1_width": ("TM1.a", [(126, 0, 0, 1, 200)]),
+    # A via landing inside a strap, each shape with its own net property
+    "via_in_strap": ("PASS", [(126, 0, 0, 4, 200, "VDD"), (126, 0, 99, 4, 1.26, "VDD_via")]),
 }
 
 
@@ -24,8 +26,10 @@ def main():
         layout = db.Layout()
         layout.dbu = 0.001
         top = layout.create_cell("sce")
-        for number, x, y, width, height in boxes:
-            top.shapes(layout.layer(number, 0)).insert(db.DBox(x, y, x + width, y + height))
+        for number, x, y, width, height, *net in boxes:
+            shape = top.shapes(layout.layer(number, 0)).insert(db.DBox(x, y, x + width, y + height))
+            if net:
+                shape.set_property(1, net[0])
         layout.write(os.path.join(folder, f"{name}.gds"))
         with open(os.path.join(folder, f"{name}.expect"), "w") as output:
             output.write(expect + "\n")
