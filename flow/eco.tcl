@@ -173,5 +173,5 @@ if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
 }
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/6_2_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_2_eco.sdc

@@ -110,7 +110,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/clock.tcl flow/clock
 
 route: $(FLOW_RESULTS)/5_2_route.odb
 
-eco: $(FLOW_RESULTS)/6_1_fill.odb
+eco: $(FLOW_RESULTS)/6_2_eco.odb
 
 final: $(FLOW_RESULTS)/6_final.gds
 
@@ -123,9 +123,15 @@ $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Repair on the extracted routed database, in place of the density fill step
-$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl
-	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+# Net names fixed in place of the density fill step
+$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb flow/names.tcl
+	$(ORFS) run RUN_SCRIPT=flow/names.tcl RUN_LOG_NAME_STEM=6_0_names
+
+# Repair on the extracted routed database. Its incremental route did not
+# converge on run r02 (1.1 million markers after two passes), so the stage
+# stays out of the final chain until that is solved.
+$(FLOW_RESULTS)/6_2_eco.odb: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl flow/spef_scale.py
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_2_eco
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_final.sdc do-6_report
