@@ -32,6 +32,7 @@ step flow_self    make ci-flow-selftest
 step floorplan    make check-floorplan
 step floorplan_self make check-floorplan-selftest
 step early        make early
+step tm2_self     make check-tm2-selftest
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
