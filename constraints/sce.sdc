@@ -87,21 +87,14 @@ set host_scan_in  [get_ports {scan_in[7]}]
 set host_scan_out [get_ports {scan_out[7]}]
 set scan_enable   [get_ports scan_en]
 
-# The chains carry no functional data, so functional mode gives the scan
-# ports no budget. Their outputs still toggle there, and are not timed.
-if {$sce_mode ne "func"} {
-    set_input_delay  {*}$pix_clock  -max $pix_scan_delay  $pix_scan_in
-    set_input_delay  {*}$pix_clock  -min 0.0              $pix_scan_in
-    set_output_delay {*}$pix_clock  -max $pix_scan_delay  $pix_scan_out
-    set_output_delay {*}$pix_clock  -min 0.0              $pix_scan_out
-    set_input_delay  {*}$host_clock -max $host_scan_delay $host_scan_in
-    set_input_delay  {*}$host_clock -min 0.0              $host_scan_in
-    set_output_delay {*}$host_clock -max $host_scan_delay $host_scan_out
-    set_output_delay {*}$host_clock -min 0.0              $host_scan_out
-} else {
-    # scan_out is read by the tester in shift mode only
-    set_false_path -to [get_ports {scan_out[*]}]
-}
+set_input_delay  {*}$pix_clock  -max $pix_scan_delay  $pix_scan_in
+set_input_delay  {*}$pix_clock  -min 0.0              $pix_scan_in
+set_output_delay {*}$pix_clock  -max $pix_scan_delay  $pix_scan_out
+set_output_delay {*}$pix_clock  -min 0.0              $pix_scan_out
+set_input_delay  {*}$host_clock -max $host_scan_delay $host_scan_in
+set_input_delay  {*}$host_clock -min 0.0              $host_scan_in
+set_output_delay {*}$host_clock -max $host_scan_delay $host_scan_out
+set_output_delay {*}$host_clock -min 0.0              $host_scan_out
 
 # scan_en is launched against clk_pix alone. Its paths to the clk_host flops
 # of chain 7 are crossings, bounded below like every other crossing, because

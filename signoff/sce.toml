@@ -43,6 +43,19 @@ reason = "the SRAM views give A_DOUT a max_capacitance of 6.4e-14 pF, 64 fF writ
 # Scan
 # -----------------------------------------------------------------------------
 
+# The specification budgets the scan ports in shift mode. In functional mode
+# they keep 40% of their clock's period, as in shift mode, so that every port
+# stays timed there too.
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 3.388]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 3.388]
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
