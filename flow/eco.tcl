@@ -75,15 +75,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 # Repair
 # -----------------------------------------------------------------------------
 
-# Every cell's master and place, to find what the repair touched
-set placed [dict create]
-foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
 remove_fillers
-source [file join [file dirname [info script]] route.tcl]
-global_route -start_incremental
 
 repair_design
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
@@ -91,73 +83,28 @@ repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
 check_placement -verbose
 
-# Nets of new, moved or resized cells lose their wires and are routed again
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_fill* $master] || [string match sg13g2_decap* $master]} {
-        continue
-    }
-    set name [$inst getName]
-    if {[dict exists $placed $name]
-        && [dict get $placed $name] eq [list $master [$inst getLocation] [$inst getOrient]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-# Wires into the SRAMs' and the block's off-grid pins can come back from the
-# database as diagonal segments, which the router refuses (DRT-1010)
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set touched [$net getName] $net
-    }
-}
+# -----------------------------------------------------------------------------
+# Routing again
+# -----------------------------------------------------------------------------
 
+# An incremental route of the touched nets did not converge on run r02 (1.1
+# million markers after two passes), so every signal net is routed again on
+# the repaired placement, as in the global and detailed route stages.
 set destroyed 0
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
         incr destroyed
     }
 }
-puts "ECO nets routed again: [dict size $touched], wires removed: $destroyed"
+puts "ECO wires removed: $destroyed"
 
-global_route -end_incremental
-
-# -----------------------------------------------------------------------------
-# Detailed route, antennas and fill
-# -----------------------------------------------------------------------------
+source [file join [file dirname [info script]] route.tcl]
+global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/7_eco_congestion.rpt
+repair_antennas -iterations 5 -ratio_margin 30
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1]
-if {[catch {detailed_route {*}$route_args} message]} {
-    # Every signal net is then routed again from fresh global routes
-    puts "ECO incremental route stopped: $message"
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -congestion_iterations 30
-    detailed_route {*}$route_args
-}
+detailed_route {*}$route_args
 
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas

@@ -127,9 +127,8 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
 $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb flow/names.tcl
 	$(ORFS) run RUN_SCRIPT=flow/names.tcl RUN_LOG_NAME_STEM=6_0_names
 
-# Repair on the extracted routed database. Its incremental route did not
-# converge on run r02 (1.1 million markers after two passes), so the stage
-# stays out of the final chain until that is solved.
+# Repair on the extracted routed database, routed again in full. It stays
+# out of the final chain until its result has passed sign-off.
 $(FLOW_RESULTS)/6_2_eco.odb: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl flow/spef_scale.py
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_2_eco
 
