@@ -34,6 +34,14 @@ p05r  9f3ca0f  placement repair   -0.136  -0.2    .       .         .    6.31 (d
 r01c  b2f88ca  clock tree repair  -0.590  -30.2   0.050   .         .    6.31 (die)  89,800
 r01g  b2f88ca  global route       -1.335  -156.4  -0.017  0         .    6.31 (die)  89,800
 r01d  b2f88ca  detailed route     .       .       .       .         0    6.31 (die)  89,800
+p06   b785bec  global placement   -0.938  -6.45   .       .         .    6.31 (die)  89,800
+r01f  bb45c02  sign-off (trial)   -0.776  .       -0.028  0         0    6.31 (die)  89,800
+r02p  b785bec  global placement   -0.069  -0.07   .       .         .    6.45 (die)  90,928
+r02c  b785bec  clock tree repair  -0.118  -0.3    0.050   .         .    6.45 (die)  90,928
+r02g  b785bec  global route       -0.245  -1.86   0.049   0         .    6.45 (die)  90,928
+r02d  b785bec  detailed route     .       .       .       0         0    6.45 (die)  90,928
+r02e  5729451  repair (stopped)   +0.018  0.0     .       .         1.1M 6.45 (die)  90,928
+r02s  1fb2f02  sign-off           -1.594  -4.51   -0.057  0         0    6.45 (die)  90,928
 ====  =======  =================  ======  ======  ======  ========  ===  ==========  ======
 
 2. Records
@@ -42,7 +50,14 @@ r01d  b2f88ca  detailed route     .       .       .       .         0    6.31 (d
 The records of the runs are kept beside this table: s01 (first synthesis,
 ``s01_first_synthesis.rst``), b01 (lane count, ``b01_lane_count.rst``),
 p03 (mapping script, ``p03_mapping.rst``), p04 (second pipelining round,
-``p04_pipelining.rst``), p05 (rotation slices, ``p05_rotation.rst``) and r01
-(clock trees and global route, ``r01_clock_route.rst``). The
+``p04_pipelining.rst``), p05 (rotation slices, ``p05_rotation.rst``), r01
+(clock trees and global route, ``r01_clock_route.rst``), p06 (placement
+density, ``p06_density.rst``), r01f (trial GDS and sign-off,
+``r01f_signoff_trial.rst``) and r02 (frozen RTL to GDS and sign-off,
+``r02_first_pass.rst``, with the sign-off report's lines in
+``r02_signoff.txt``). The r02e row is the repair on the routed database,
+whose slack is the repair's own estimate and whose DRC figure is the
+router's marker count when it was stopped. The r02s hold figure is at the
+fast corner in sign-off's own extraction. The
 placement repair of p05r is a full repair_timing; p02r, p03r and p04r used six
 passes without pin swaps, and a full repair of p04 gave -0.526 ns.
