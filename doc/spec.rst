@@ -341,8 +341,13 @@ The block is a strip of width to height 4.5:1 between the camera receiver on
 the north side and the head-motion controller on the south side. The core
 area is the placed standard-cell area of the scan-inserted netlist after tie
 insertion, plus the eight macros (8 x 784.48 x 191.34 um = 1.20 mm2),
-divided by the starting utilization of 0.52. The outline is fixed at RTL
-freeze; until then the flow derives it from the current netlist.
+divided by the starting utilization of 0.52.
+
+The RTL is frozen at commit ``107a628``. The outline derived from its netlist
+(run r02: 2,102,590 um2 of cells after scan and tie insertion) is fixed in the
+flow's settings as a die of 5,367.84 x 1,202.04 um (6,452,300 um2) and a core
+of 7.68 to 5,360.16 by 7.56 to 1,194.48 um. A later RTL change needs a reason
+from a report, a review finding or a failing test.
 
 4.2 Macros and channel
 ----------------------
@@ -452,11 +457,13 @@ clock gates                                             .       325     .
 total                                                   35,000  85,580  18,593
 ======================================================  ======  ======  ======
 
-The block is 2.4 times its planned size in run s03, and 2.6 times (89,800 cells) in run p05 after two rounds of pipelining. The two lanes are the largest part,
+The block is 2.4 times its planned size in run s03, 2.6 times (89,800
+cells) in run p05 after two rounds of pipelining, and 90,928 cells with
+20,721 flops at the RTL freeze (run r02). The two lanes are the largest part,
 because each point needs four 17 x 17 rotation products and three more
 products every cycle, and IHP's library has no full-adder cell, so each
 partial-product bit costs several cells. The count stays under the sign-off
 ceiling of 1.5 x 64,000 synthesized cells. The core, sized from this area at
-52%, is about 5,200 x 1,160 um instead of the planned 4,050 x 900 um, and the
+52%, is about 5,350 x 1,190 um instead of the planned 4,050 x 900 um, and the
 SRAM rows keep their planned positions around the center, so the bank buses
 keep their planned length.

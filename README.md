@@ -9,49 +9,59 @@ packet per nozzle on a 32-bit host link. This repository holds the RTL, its
 testbench and reference model, the constraints and the physical flow for IHP
 SG13G2, and the sign-off configuration.
 
-![Placed layout, run p05](runs/p05_placed.png)
+![Routed layout, run r02](runs/r02_final.png)
 
-The picture shows run p05 after global placement: the two SRAM rows (pins
-facing the central channel), the standard cells, and the TopMetal1 supply
-straps.
+The picture shows the routed block of run r02: the two SRAM rows (pins
+facing the central channel), the logic packed along the channel, and the
+TopMetal1 supply straps.
 
 ## Status
 
-The design is not signed off. The RTL, testbench, model, constraints and the
-flow through global placement are complete, and placed timing after repair is
-within 5% of the period. The flow also runs scan stitching, the clock trees,
-post-tree repair and global route (run r01: no overflow, setup -1.335 ns after
-global route). A trial detailed route of that database reached 0 router
-violations in 39 minutes before antenna repair. Timing after routing, GDS and
-the full `signoff` run are not done yet. The figures below come from the runs named in the table, at the commits given
+The design is not signed off. The RTL is frozen at commit `107a628`, and the
+die is fixed at 5,367.84 x 1,202.04 um (6.452 mm2). Run r02 took the frozen
+RTL from synthesis to a routed GDS and through the full `signoff` run, whose
+verdict is SIGNOFF FAIL: setup, hold, electrical limits and clock-pin slew
+miss (all listed in signoff/pending, run record runs/r02_first_pass.rst).
+The figures below come from the runs named in the table, at the commits given
 in runs/runs.rst.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_pix setup at slow, after placement and repair | >= -0.42 ns before routing, >= 0 at sign-off | -0.136 ns (TNS -0.22 ns) | p05r |
-| window_cycles (first read to result) | <= 3,600 | 3,324 | testbench at the commit of p05 |
-| pass_tail_cycles (last beat to last result word) | <= 7,500 | 6,429 | testbench at the commit of p05 |
-| synthesized cells (without synthesis buffers) | planned 32,000; ceiling 96,000 | 89,800 | p05 |
-| die | 4.5:1 from the area at 52% | 5,297 x 1,191 um (6.31 mm2) | p05 |
-| starting utilization | 52% | 52.0% at the floorplan, 54.0% placed | p05 |
-| testbench runs | all pass | 11 of 11 | `make bench` |
-| line and branch coverage | >= 90% | 97.5%, 96.2% | `make function` at the commit of p05 |
-| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | `make function` at the commit of p05 |
-| clk_pix tree at slow: mean insertion, register skew | judged by the sign-off clocks check | 3.43 ns, 0.39 ns (on the p03 placement) | r01 |
-| clk_pix setup after the tree and repair, hold at fast | >= 0 | -0.59 ns, +0.05 ns | r01c |
-| global route overflow, setup after global route | 0, >= 0 | 0, -1.335 ns (-0.721 ns after repair at global route) | r01g |
-| IR drop, DRC, LVS, full sign-off | see the specification | not run | |
+| clk_pix setup, slow, functional mode | >= 0 | -1.594 ns over 16 endpoints (TNS -4.51 ns) | r02s |
+| hold, fast / typical, both modes | >= 0 | -0.057 ns (95 endpoints) / -0.024 ns (4) | r02s |
+| window_cycles (first read to result) | <= 3,600 | 3,333 | testbench at `107a628` |
+| pass_tail_cycles (last beat to last result word) | <= 7,500 | 6,439 | testbench at `107a628` |
+| synthesized cells (buffers and ties aside) | planned 32,000; ceiling 96,000 | 90,928 (20,721 flops) | r02 |
+| die | 4.5:1 from the area at 52% | 5,367.84 x 1,202.04 um (6.452 mm2) | r02 |
+| utilization | 52% | 52.00% at the floorplan, 53.53% placed | r02 (`make check-floorplan`) |
+| testbench runs, RTL and both netlists | all pass | 11 of 11; gatesim 22 of 22 | r02s |
+| line and branch coverage | >= 90% | 97.6%, 96.2% | r02s |
+| mutants caught | 85% of 30, 70% of 20 | 90%, 80% | r02s |
+| equivalence, RTL against netlist, crossings | pass | pass | r02s |
+| clk_pix insertion and register spread at slow | judged by the clocks check | 3.495 ns, 0.459 ns | r02 (`make clock-report`) |
+| clock-pin slew at typical | <= 150 ps | 193.6 ps on 2 pins | r02s |
+| slew, capacitance, fanout | Liberty and SDC limits | 13 slew and 33 capacitance misses | r02s |
+| global route overflow | 0 | 0 (Metal2 52%, Metal3 48%) | r02g |
+| router violations, antennas | 0 | 0, 0 | r02d, r02s |
+| static IR drop | <= 2.5% | 0.11% on each net | r02s |
+| LVS | clean | clean | r02s |
+| DRC | clean | see runs/r02_signoff.txt | r02s |
+| TopMetal2 shapes | none | none (`make check-tm2`) | r02 |
+| scan shift through all chains | pass | 8 of 8 chains | r02 (`make scan-shift`) |
 
-Closed: function of the RTL against the reference model (11 testbench runs),
-coverage and mutants, the four-state reset check, the floorplan and its
-checks, the lane count (`N_LANES = 2`, runs/b01_lane_count.rst).
+Closed: function of the RTL and of both netlists against the reference
+model, coverage and mutants, equivalence and RTL against the final netlist,
+crossings, structure, power grid, IR drop, routing, antennas, LVS, the
+floorplan and its checks, the own layout checks, the lane count
+(`N_LANES = 2`, runs/b01_lane_count.rst).
 
-Open: setup after the clock tree and global route (lane rotation and product
-slices, solver multiplier slices), the clock skew (0.39 ns; the sign-off
-clocks check has not been run), detailed routing, GDS, IR drop, DRC and LVS,
-the full `signoff` run, the sky130 reference synthesis and the
-cross-kit comparison, and the size, which is 2.6 times the plan (doc/spec.rst,
-section 5.3).
+Open: setup on the output FIFO's full check into the packer and hold on
+scan data pins, slew and capacitance on long nets, two clock pins over the
+slew limit. These need the repair stage on the routed database
+(`flow/eco.tcl`, `make eco`), whose first form did not converge in detailed
+route (runs/r02_first_pass.rst). Also open: the sky130 reference synthesis
+and the cross-kit comparison, the strict antenna deck, and the size, which is
+2.6 times the plan (doc/spec.rst, section 5.3).
 
 ## Tools
 
@@ -66,9 +76,15 @@ PDKs under `$PDK_ROOT`.
 
 `make ci` checks the generated case files, runs `signoff` on the lock,
 design, testbench, coverage and mutants, synthesizes and places the block,
-checks the constraints, the floorplan and the four-state reset run (each with
-a self-test on a bad input), and runs `signoff --early` on the placed
-database. It takes about 30 minutes.
+checks the constraints, the floorplan, the four-state reset run and the
+TopMetal check (each with a self-test on a bad input), and runs
+`signoff --early` on the placed database. It takes about 30 minutes.
+
+`make signoff` builds the block from the checkout to GDS, runs the own
+layout checks (floorplan and utilization, TopMetal, clock report, scan shift
+through every chain, four-state reset run, each with its self-test) and then
+the full `signoff run`. It takes about four hours on 8 threads, most of it in
+detailed routing and the DRC decks. Only SIGNOFF PASS is signed off.
 
 ## Layout of the repository
 
