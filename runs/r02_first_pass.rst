@@ -60,13 +60,15 @@ self-test failed chain 0 with 1,463 wrong bits, as it must).
 Sign-off
 --------
 
-The full ``signoff run signoff/sce.toml`` read the final database and GDS of
-the run. Its verdict and its failing items are listed in
-``runs/r02_signoff.txt``, and every miss stands in ``signoff/pending``. These
+The full ``signoff run signoff/sce.toml --record`` read the final database
+and GDS of the run and ended in SIGNOFF FAIL after 2 hours, 7,266 s of it in
+the DRC decks. Its lines are kept in ``runs/r02_signoff.txt``, its figures in
+``runs/signoff.csv``, and every miss stands in ``signoff/pending``. These
 passed: lock, design, bench, size, placement, structure, antenna, crossings,
-equiv, grid, coverage, macros, parasitics, corners, gatesim, power, mutants,
-sdc, routing, ir (0.11% static drop on each net), lvs and rtl. The misses are
-these:
+equiv, grid, coverage, macros, parasitics, corners, gatesim, power (45.9 mW
+on the workload), mutants, sdc, goals, routing, ir (0.11% static drop on
+each net), lvs, rtl and drc (the kit's decks, density not checked). The
+misses are these:
 
 - slack: setup -1.594 ns at slow over 16 endpoints (TNS -4.51 ns), all from
   the output FIFO's synchronized read pointer through the full check into
@@ -101,11 +103,37 @@ buffers. Its detailed route did not converge::
 The markers are shorts and minimum-area faults across all layers, so the
 router treated far more than the 6,068 touched nets as new. On the r01
 database the same stage stopped earlier on diagonal wire pieces at the SRAM
-and port pins (DRT-1010), which it now removes first. The stage was stopped
-and stays out of the final chain (``make eco`` runs it alone); the final
-database is the routed one with its clock net names fixed
-(``flow/names.tcl``), since run r01 showed that nets named like their
-buffers made the netlist unreadable to sign-off.
+and port pins (DRT-1010). The stage was stopped. The final database is the
+routed one with its clock net names fixed (``flow/names.tcl``), since run
+r01 showed that nets named like their buffers made the netlist unreadable to
+sign-off.
 
-Not run: the repair stage with a full fresh detailed route, which the 82
-minutes of routing did not leave time for, and the strict antenna deck.
+The stage now removes every signal wire after the repair and routes the
+block again (commit ``3227fc6``, ``make eco``, run r02f). On the r02 database
+the route converged like the first one (47,923 markers after the first pass,
+0 after the sixth, then three antenna rounds, 136 diodes in all) and left 0 antenna violations, with 8.49 m of
+wire. Sign-off's timing, clock, electrical and routing checks on it gave the
+figures in the following table against the final database.
+
+===================================  ==================  ==================
+Figure                               r02s (final)        r02f (repaired)
+===================================  ==================  ==================
+setup at slow, ns                    -1.594 (16 ends)    -0.190 (9 ends)
+setup TNS, ns                        -4.51               -0.81
+hold, worst of all corners, ns       -0.057              +0.006
+slew misses at slow                  13                  82
+capacitance misses at slow           33                  48
+clock-pin slew at typical, ps        193.6               180.5
+routing check                        pass                pass
+===================================  ==================  ==================
+
+The repair closes hold and most of setup, but the full reroute lengthened
+other nets, so new slew and capacitance misses appear on buffers that the
+repair placed for the old wires (worst 3.598 ns of slew and 566 fF), and the
+worst setup path moved to the ingest's threshold staging. The repaired
+database is therefore not the final one: its repair has to be repeated on
+its own extraction, or the slew and capacitance repair done before the
+route. It has no GDS, and DRC, LVS and the logic checks were not run on it.
+
+Not run: a second repair round on the r02f database and the strict antenna
+deck.

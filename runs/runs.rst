@@ -41,6 +41,7 @@ r02c  b785bec  clock tree repair  -0.118  -0.3    0.050   .         .    6.45 (d
 r02g  b785bec  global route       -0.245  -1.86   0.049   0         .    6.45 (die)  90,928
 r02d  b785bec  detailed route     .       .       .       0         0    6.45 (die)  90,928
 r02e  5729451  repair (stopped)   +0.018  0.0     .       .         1.1M 6.45 (die)  90,928
+r02f  3227fc6  repair, rerouted   -0.190  -0.81   +0.006  0         0    6.45 (die)  90,928
 r02s  1fb2f02  sign-off           -1.594  -4.51   -0.057  0         0    6.45 (die)  90,928
 ====  =======  =================  ======  ======  ======  ========  ===  ==========  ======
 
@@ -55,9 +56,10 @@ p03 (mapping script, ``p03_mapping.rst``), p04 (second pipelining round,
 density, ``p06_density.rst``), r01f (trial GDS and sign-off,
 ``r01f_signoff_trial.rst``) and r02 (frozen RTL to GDS and sign-off,
 ``r02_first_pass.rst``, with the sign-off report's lines in
-``r02_signoff.txt``). The r02e row is the repair on the routed database,
-whose slack is the repair's own estimate and whose DRC figure is the
-router's marker count when it was stopped. The r02s hold figure is at the
+``r02_signoff.txt``). The r02e row is the repair on the routed database with
+an incremental route, whose slack is the repair's own estimate and whose DRC
+figure is the router's marker count when it was stopped; r02f is the same
+repair routed again in full, timed by sign-off. The r02s hold figure is at the
 fast corner in sign-off's own extraction. The
 placement repair of p05r is a full repair_timing; p02r, p03r and p04r used six
 passes without pin swaps, and a full repair of p04 gave -0.526 ns.

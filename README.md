@@ -21,7 +21,9 @@ The design is not signed off. The RTL is frozen at commit `107a628`, and the
 die is fixed at 5,367.84 x 1,202.04 um (6.452 mm2). Run r02 took the frozen
 RTL from synthesis to a routed GDS and through the full `signoff` run, whose
 verdict is SIGNOFF FAIL: setup, hold, electrical limits and clock-pin slew
-miss (all listed in signoff/pending, run record runs/r02_first_pass.rst).
+miss (all listed in signoff/pending, run record runs/r02_first_pass.rst,
+report lines in runs/r02_signoff.txt). Its constrained and exceptions misses
+were mended by commit `001f41d` and pass on the same database.
 The figures below come from the runs named in the table, at the commits given
 in runs/runs.rst.
 
@@ -43,9 +45,9 @@ in runs/runs.rst.
 | slew, capacitance, fanout | Liberty and SDC limits | 13 slew and 33 capacitance misses | r02s |
 | global route overflow | 0 | 0 (Metal2 52%, Metal3 48%) | r02g |
 | router violations, antennas | 0 | 0, 0 | r02d, r02s |
-| static IR drop | <= 2.5% | 0.11% on each net | r02s |
+| static IR drop | <= 2.5% | 0.11% on each net (45.9 mW on the workload) | r02s |
 | LVS | clean | clean | r02s |
-| DRC | clean | see runs/r02_signoff.txt | r02s |
+| DRC | clean | clean in the kit's decks (density not checked) | r02s |
 | TopMetal2 shapes | none | none (`make check-tm2`) | r02 |
 | scan shift through all chains | pass | 8 of 8 chains | r02 (`make scan-shift`) |
 
@@ -57,9 +59,10 @@ floorplan and its checks, the own layout checks, the lane count
 
 Open: setup on the output FIFO's full check into the packer and hold on
 scan data pins, slew and capacitance on long nets, two clock pins over the
-slew limit. These need the repair stage on the routed database
-(`flow/eco.tcl`, `make eco`), whose first form did not converge in detailed
-route (runs/r02_first_pass.rst). Also open: the sky130 reference synthesis
+slew limit. The repair stage on the routed database (`flow/eco.tcl`,
+`make eco`, rerouting in full) took setup to -0.190 ns and hold to +0.006 ns
+(run r02f), but its new route left 82 slew and 48 capacitance misses, so it
+is not yet the final database (runs/r02_first_pass.rst). Also open: the sky130 reference synthesis
 and the cross-kit comparison, the strict antenna deck, and the size, which is
 2.6 times the plan (doc/spec.rst, section 5.3).
 
