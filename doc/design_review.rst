@@ -75,3 +75,14 @@ C6    A pass that ends early leaves unopened      serious   At ``pix_eop`` every
 A window that is skipped in two passes before its pending result has left
 gets one OVERRUN packet, with the later generation. This needs the host to
 hold ``host_out_ready`` low for more than a pass.
+
+The specification gives the scan ports a budget in shift mode only. The
+sign-off configuration gives them the same 40% of their clock's period in
+functional mode, so that every port stays timed there, and the SDC sets
+those delays in every mode.
+
+The layout of the RTL freeze (run r02) is not closed. Setup misses by
+1.594 ns on 16 endpoints, hold by 0.057 ns on scan data pins, and long nets
+break the slew and capacitance limits. The repair stage on the routed
+database closes hold and most of setup but, routed again in full, leaves new
+slew and capacitance misses. The DRC run did not check density.

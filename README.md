@@ -86,7 +86,7 @@ TopMetal check (each with a self-test on a bad input), and runs
 `make signoff` builds the block from the checkout to GDS, runs the own
 layout checks (floorplan and utilization, TopMetal, clock report, scan shift
 through every chain, four-state reset run, each with its self-test) and then
-the full `signoff run`. It takes about four hours on 8 threads, most of it in
+the full `signoff run`. It takes about five hours on 8 threads, most of it in
 detailed routing and the DRC decks. Only SIGNOFF PASS is signed off.
 
 ## Layout of the repository
