@@ -96,12 +96,16 @@ set_input_delay  {*}$host_clock -min 0.0              $host_scan_in
 set_output_delay {*}$host_clock -max $host_scan_delay $host_scan_out
 set_output_delay {*}$host_clock -min 0.0              $host_scan_out
 
-# scan_en is launched against clk_pix alone. Its paths to the clk_host flops
-# of chain 7 are crossings, bounded below like every other crossing, because
-# a second input delay against clk_host would also time it into the clk_pix
-# flops as a clk_host launch.
-set_input_delay {*}$pix_clock  -max $pix_scan_delay  $scan_enable
-set_input_delay {*}$pix_clock  -min 0.0              $scan_enable
+# scan_en switches only in test, between shift and capture, at the shift
+# rate: it gets the scan ports' 16 ns of the 40 ns shift period in every mode
+# that leaves it free (shift and flow). Functional mode holds it low. It is
+# launched against clk_pix alone. Its paths to the clk_host flops of chain 7
+# are crossings, bounded below, because a second input delay against
+# clk_host would also time it into the clk_pix flops as a clk_host launch.
+set scan_shift_period 40.0
+set scan_enable_delay [expr {0.4 * $scan_shift_period}]
+set_input_delay {*}$pix_clock  -max $scan_enable_delay $scan_enable
+set_input_delay {*}$pix_clock  -min 0.0                $scan_enable
 
 # -----------------------------------------------------------------------------
 # Clock domain crossings and asynchronous inputs
@@ -115,11 +119,17 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_pix] -
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks clk_pix]
 
 # scan_en counts from the mean clk_pix arrival at the registers, so its bound
-# into the clk_host flops of chain 7 keeps the clock latency on both sides,
-# where the bound above would charge it to the launch alone. The modes hold
-# scan_en constant, so only the flow, which leaves it free, needs the bound.
-if {$sce_mode eq "flow"} {
-    set_max_delay $crossing_bound -from [get_ports scan_en] -to [get_clocks clk_host]
+# keeps the clock latency on both sides, where the clock bound above would
+# charge it to the launch alone. In shift mode the bound is the 40 ns shift
+# period into the clk_host flops of chain 7, where the clk_pix flops have it
+# as their period. The flow times clk_pix at 8.47 ns, so there the bound is
+# the shift period into every flop and clock gate: the same requirement as
+# in shift mode, where sign-off times these paths at the shift clock without
+# any exception. Functional mode holds scan_en low and needs no bound.
+if {$sce_mode eq "shift"} {
+    set_max_delay $scan_shift_period -from $scan_enable -to [get_clocks clk_host]
+} elseif {$sce_mode eq "flow"} {
+    set_max_delay $scan_shift_period -from $scan_enable
 }
 
 # The synchronizers settle the crossings, so no hold check applies across them

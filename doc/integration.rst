@@ -238,11 +238,15 @@ included, and every port carries a load of 10 fF. The sign-off configuration
 requires at least 3.388 ns on every scan port in the functional mode, and the
 constraints give chain 7 40% of the ``clk_host`` period there.
 
-``test_mode`` and ``scan_en`` are held constant by case analysis in both
-modes, so sign-off times no path from them. The flow times ``scan_en`` as a
-``clk_pix`` input with 40% of the period, but sign-off does not, so the
-change of ``scan_en`` ahead of a capture edge is not signed off. The tester
-should therefore change it at least one shift cycle ahead of that edge. The
+Functional mode holds ``test_mode`` and ``scan_en`` at 0 by case analysis.
+Shift mode holds ``test_mode`` at 1 and leaves ``scan_en`` free, so that its
+network (the scan flops' SE pins and the clock gates' test enables) and the
+capture paths are timed at the 40 ns shift rate. ``scan_en`` is a ``clk_pix``
+input there with the scan ports' 16 ns budget, and its paths into the
+``clk_host`` flops of chain 7 are bounded by the 40 ns shift period with the
+clock latency counted on both sides. The flow constraints, which time
+``clk_pix`` at 8.47 ns, bound every ``scan_en`` path by the same 40 ns so that
+the repair works to the shift mode's requirement. The
 resets have no port budget. Their paths inside the block are bounded by one
 ``clk_pix`` period of the mode and have no hold check.
 
@@ -282,11 +286,12 @@ The two timed modes are defined in the following table.
 Mode   test_mode  scan_en  clk_pix       clk_host
 =====  =========  =======  ============  ============
 func   0          0        8.47 ns       20 ns
-shift  1          1        40 ns         40 ns
+shift  1          free     40 ns         40 ns
 =====  =========  =======  ============  ============
 
-Scan capture (``test_mode`` 1, ``scan_en`` 0) runs at functional timing. It is
-not a mode of its own in sign-off and was not timed separately.
+Shift mode covers shift and stuck-at capture at the 40 ns shift rate, since
+``scan_en`` is free there. Capture at the functional rates is not a mode of
+its own in sign-off and was not timed separately.
 
 6.2 Scan chains
 ---------------

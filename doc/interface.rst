@@ -41,7 +41,7 @@ host_out_valid     out    1      clk_host   result word valid
 host_out_data      out    32     clk_host   result word
 host_out_ready     in     1      clk_host   host takes the word
 test_mode          in     1      static     test mode, 0 in normal operation
-scan_en            in     1      static     scan shift enable, 0 in normal operation
+scan_en            in     1      clk_pix    scan shift enable, 0 in normal operation
 scan_in            in     8      clk_pix /  scan chain inputs (chain 7 on clk_host)
                                  clk_host
 scan_out           out    8      clk_pix /  scan chain outputs (chain 7 on clk_host)
@@ -116,10 +116,11 @@ The two modes are defined in the following table.
 Mode   test_mode  scan_en  clk_pix  clk_host
 =====  =========  =======  =======  ========
 func   0          0        8.47 ns  20 ns
-shift  1          1        40 ns    40 ns
+shift  1          free     40 ns    40 ns
 =====  =========  =======  =======  ========
 
-Scan capture runs in functional timing. In test mode the reset synchronizers
+``scan_en`` switches between shift and capture at the shift rate, with the
+scan ports' 16 ns input budget. In test mode the reset synchronizers
 are bypassed, so the reset ports reach every register directly. Chains 0 to 6
 are on ``clk_pix`` and chain 7 on ``clk_host``.
 

@@ -56,6 +56,14 @@ name      = "scan_out*"
 modes     = ["func"]
 output_ns = [0.0, 3.388]
 
+# scan_en switches between shift and capture at the shift rate. Shift mode
+# leaves it free and gives it the scan ports' 16 ns budget; functional mode
+# holds it low.
+[[timing.port]]
+name     = "scan_en"
+modes    = ["shift"]
+input_ns = [0.0, 16.0]
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
