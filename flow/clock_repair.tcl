@@ -19,16 +19,12 @@ source [file join [file dirname [info script]] sram_clock.tcl]
 # -----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] scan_enable.tcl]
+source [file join [file dirname [info script]] sram_hold.tcl]
 
 # Setup repair is capped, since the worst lane paths held it at -0.95 ns
 # from about the 500th pass on. Hold repair follows on its own.
 repair_timing_helper -setup -max_iterations $::env(SCE_SETUP_REPAIR_PASSES)
 repair_timing_helper -hold
-
-# The SRAM pin cells come after the repair, whose hold pass stopped with
-# RSZ-3009 (no loads) on an SRAM input behind them. They only add delay to
-# the SRAM inputs, whose setup has about 5 ns to spare.
-source [file join [file dirname [info script]] sram_pins.tcl]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -19,7 +19,7 @@ SRAM_DIR  = $(FLOW_HOME)/platforms/ihp-sg13g2
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
 export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
 
-export NUM_CORES ?= 4
+export NUM_CORES ?= 12
 
 # report_metrics takes minutes a stage at this size; the own reports give the figures
 export SKIP_REPORT_METRICS = 1
@@ -82,6 +82,9 @@ export MAKE_TRACKS         = flow/tracks.tcl
 export POST_FLOORPLAN_TCL  = flow/scan.tcl
 export MACRO_PLACEMENT_TCL = flow/floorplan.tcl
 export PDN_TCL             = flow/pdn.tcl
+# Buffers and diodes at the SRAM pins, fixed before any logic is placed, so
+# that every repair sees them and legalization never moves them
+export POST_PDN_TCL        = flow/sram_pins.tcl
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -123,6 +126,10 @@ export SCE_CLOCK_REACH           = 700
 export SKIP_CTS_REPAIR_TIMING = 1
 export SCE_FLOW_SDC           = constraints/sce.sdc
 export HOLD_SLACK_MARGIN      = 0.05
+# Headroom under the slew and capacitance limits in every repair before
+# routing, for the diodes and detours that detailed routing adds
+export CAP_MARGIN             = 20
+export SLEW_MARGIN            = 20
 export SETUP_SLACK_MARGIN     = 0.0
 # Total negative slack is repaired on the worst 5% of endpoints only
 export TNS_END_PERCENT        = 5

@@ -49,11 +49,37 @@ proc report_state {label} {
         [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
-# Slew and capacitance misses. The fanout count crashes OpenSTA with three
-# corners loaded (signal 11 in CheckFanouts), so fanout is left to
-# repair_design and to sign-off.
+# Slew and capacitance misses, and nets over the fanout limit of 8. The
+# fanout count of OpenSTA crashes with three corners loaded (signal 11 in
+# CheckFanouts), so the loads of each net are counted here, diodes included.
+proc fanout_violations {} {
+    set over 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set loads 0
+        set tied 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            } elseif {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+                set tied 1
+            }
+        }
+        if {$tied} {
+            continue
+        }
+        if {$loads > 8} {
+            puts "ECO fanout [$net getName]: $loads loads"
+            incr over
+        }
+    }
+    return $over
+}
+
 proc electrical_violations {} {
-    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [fanout_violations]}]
 }
 
 # Each net's pins, to find the nets whose connections a repair changed
@@ -185,9 +211,11 @@ proc repair_round {block round} {
         split_far_clock_sinks $block 300 0.140
     }
 
-    repair_design -slew_margin 10 -cap_margin 10
+    repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
-    repair_timing -hold -hold_margin 0.03 -skip_buffer_removal
+    with_sram_pin_nets_released {
+        repair_timing -hold -hold_margin 0.03 -skip_buffer_removal
+    }
     report_state "repaired $round"
 
     set locked 0
@@ -262,7 +290,7 @@ proc repair_round {block round} {
 read_corners $::env(RESULTS_DIR)/$::env(SCE_ECO_SPEF)
 report_state "extracted $round"
 set violations [electrical_violations]
-puts "ECO extracted $round: $violations slew and capacitance violations"
+puts "ECO extracted $round: $violations slew, capacitance and fanout violations"
 report_check_types -max_slew -max_capacitance -violators -digits 3
 
 if {$violations == 0 && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {

@@ -6,10 +6,10 @@ FLOW_WORK    ?= build/orfs
 FLOW_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/sce/base
 FLOW_REPORTS  = $(FLOW_WORK)/reports/ihp-sg13g2/sce/base
 FLOW_LOGS     = $(FLOW_WORK)/logs/ihp-sg13g2/sce/base
-# Results repeat exactly only at a fixed thread count: 4 up to the clock
-# tree, 8 from global routing on, as run r02 was built
-FLOW_THREADS       ?= 4
-FLOW_ROUTE_THREADS ?= 8
+# Results repeat exactly only at a fixed thread count, so every stage runs
+# with the same one. The chain runs alone on the 15 cores of the machine.
+FLOW_THREADS       ?= 12
+FLOW_ROUTE_THREADS ?= $(FLOW_THREADS)
 
 ifndef SCE_RTL_FILES
 SCE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -61,7 +61,7 @@ $(FLOW_WORK)/synth_cells.txt: $(FLOW_RESULTS)/1_synth.odb flow/cell_count.py
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
 FLOW_FLOORPLAN_FILES = flow/core_size.tcl flow/floorplan.tcl flow/sce.pins flow/scan.tcl \
-                       flow/pdn.tcl flow/tracks.tcl flow/config.mk flow/layer_parasitics.tcl flow/layer_rc.tcl
+                       flow/pdn.tcl flow/sram_pins.tcl flow/tracks.tcl flow/config.mk flow/layer_parasitics.tcl flow/layer_rc.tcl
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_FLOORPLAN_FILES)
 	$(ORFS) do-floorplan
@@ -106,7 +106,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_scan.odb flow/resize.tcl
 cts: $(FLOW_RESULTS)/4_cts.odb
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/clock.tcl flow/clock_fanout.tcl flow/sram_clock.tcl \
-                            flow/clock_balance.tcl flow/clock_far.tcl flow/sram_pins.tcl flow/scan_enable.tcl \
+                            flow/clock_balance.tcl flow/clock_far.tcl flow/scan_enable.tcl flow/sram_hold.tcl \
                             flow/clock_repair.tcl $(FLOW_SDC)
 	$(ORFS) do-4_1_cts do-4_cts
 
@@ -120,7 +120,7 @@ eco: $(FLOW_RESULTS)/5_4_eco.odb
 
 final: $(FLOW_RESULTS)/6_final.gds
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/route.tcl flow/antenna.tcl
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/route.tcl flow/antenna.tcl flow/sram_hold.tcl
 	$(ORFS_ROUTE) do-5_1_grt
 
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
@@ -132,13 +132,16 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
 # Repair on the extracted routed database, in rounds that route only the
 # touched nets again. Each round reads parasitics extracted in a session of
 # its own. The repair also times the typical corner, where sign-off checks
-# hold, capacitance and clock-pin slew. Buffers that a round adds are sized
-# without their wires (EST-0027), so the next round reads them extracted. The
-# fourth round must find nothing to do, and says so in its log.
+# hold, capacitance and clock-pin slew. The flow SDC times scan_en at the
+# shift rate, as the shift mode does, so the rounds work on the sign-off
+# modes' paths. Every repair before routing leaves 20% under the slew and
+# capacitance limits, and the routed repair keeps 20% as well, which covers
+# the gap between its estimate of the buffers it adds and their extraction.
+# The second round must find nothing to do, and says so in its log.
 FLOW_SRAM_TYP    = $(FLOW_WORK)/lib/$(FLOW_SRAM)_typ_1p20V_25C.lib
 FLOW_ECO_CORNERS = CORNERS="slow typ fast" \
                    TYP_LIB_FILES="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(FLOW_SRAM_TYP)"
-FLOW_ECO_FILES   = flow/eco.tcl flow/eco_extract.tcl flow/eco_names.tcl flow/spef_scale.py flow/route.tcl
+FLOW_ECO_FILES   = flow/eco.tcl flow/eco_extract.tcl flow/eco_names.tcl flow/spef_scale.py flow/route.tcl flow/sram_hold.tcl
 
 # eco_round INPUT ROUND OUTPUT
 define eco_round
@@ -151,14 +154,8 @@ endef
 $(FLOW_RESULTS)/5_4_eco_1.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_SRAM_TYP) $(FLOW_ECO_FILES)
 	$(call eco_round,5_route.odb,1,5_4_eco_1.odb)
 
-$(FLOW_RESULTS)/5_4_eco_2.odb: $(FLOW_RESULTS)/5_4_eco_1.odb
-	$(call eco_round,5_4_eco_1.odb,2,5_4_eco_2.odb)
-
-$(FLOW_RESULTS)/5_4_eco_3.odb: $(FLOW_RESULTS)/5_4_eco_2.odb
-	$(call eco_round,5_4_eco_2.odb,3,5_4_eco_3.odb)
-
-$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_4_eco_3.odb
-	$(call eco_round,5_4_eco_3.odb,4,5_4_eco.odb)
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_4_eco_1.odb
+	$(call eco_round,5_4_eco_1.odb,2,5_4_eco.odb)
 
 # Metal fill from Metal1 to TopMetal1, since TopMetal2 belongs to the chip.
 # The platform's 5 x 2 um shapes left Metal2 at 22% and Metal3 at 25% of the
@@ -174,8 +171,11 @@ $(FLOW_FILL_CONFIG): $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json scripts/fill_co
 	mkdir -p $(@D)
 	python3 scripts/fill_config.py $< $@ $(FLOW_FILL_LAYERS) $(FLOW_FILL_ARGS)
 
-$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_FILL_CONFIG) flow/fill.tcl flow/eco_names.tcl
-	$(ORFS_ROUTE) SCE_FILL_CONFIG=$(abspath $(FLOW_FILL_CONFIG)) run RUN_SCRIPT=flow/fill.tcl RUN_LOG_NAME_STEM=6_1_fill
+# The fill keepout times the slow extraction of the last repair round, which
+# is that of the final wires when the round found nothing to do
+$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_FILL_CONFIG) flow/fill.tcl flow/fill_keepout.tcl flow/eco_names.tcl
+	$(ORFS_ROUTE) SCE_FILL_CONFIG=$(abspath $(FLOW_FILL_CONFIG)) SCE_KEEPOUT_SPEF=$(abspath $(FLOW_RESULTS)/5_4_eco_2_slow.spef) \
+	    run RUN_SCRIPT=flow/fill.tcl RUN_LOG_NAME_STEM=6_1_fill
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_1_fill.odb
 	$(ORFS_ROUTE) do-6_final.sdc do-6_report

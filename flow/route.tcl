@@ -12,3 +12,6 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+
+# The repair after global routing runs with the SRAM pin nets released
+source [file join [file dirname [info script]] sram_hold.tcl]

@@ -40,7 +40,7 @@ foreach clock {clk_pix clk_host} {
                 lappend queue [[$inst findITerm GCLK] getNet]
             } elseif {[string match sg13g2_buf* $master]} {
                 lappend queue [[$inst findITerm X] getNet]
-            } elseif {![[$inst getMaster] isBlock]} {
+            } elseif {![[$inst getMaster] isBlock] && $master ne "sg13g2_antennanp"} {
                 error "scan: $master [$inst getName] in the $clock network is neither flop, clock gate nor buffer"
             }
         }

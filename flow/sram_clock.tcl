@@ -85,6 +85,12 @@ foreach inst $srams {
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     $clock_pin connect $net
+    set diode [$block findInst "[$inst getName]_clock_diode"]
+    if {$diode ne "NULL"} {
+        $diode setDoNotTouch 0
+        [$diode findITerm A] connect $net
+        $diode setDoNotTouch 1
+    }
     set ::sram_buffer($inst) $buffer
     set correction($inst) 0.15
 }
