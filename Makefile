@@ -6,7 +6,7 @@ SIGNOFF   ?= signoff
 CONFIG    := signoff/sce.toml
 PYTHON    ?= python3
 
-.PHONY: all ci cases cases-check bench function sweep-trace sweep-trace-selftest lock early xcheck picture unit-picture correlation signoff clean
+.PHONY: all ci cases cases-check bench function sweep-trace sweep-trace-selftest lock early xcheck picture unit-picture correlation signoff release clean
 
 all: place
 
@@ -50,6 +50,7 @@ ci:
 
 include flow/flow.mk
 include flow/views.mk
+include flow/fill_timing.mk
 include flow/sky130.mk
 
 # Four-state reset run on the synthesized netlist, and its self-test
@@ -82,9 +83,13 @@ correlation: $(FLOW_SRAM_LIB)
 early: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb
 
-# Build to GDS, own layout checks and the full sign-off run
+# Build to GDS, own layout checks and the full sign-off run, recorded in
+# runs/signoff.csv; the release applies the release bars instead
 signoff:
 	bash scripts/signoff.sh
+
+release:
+	SIGNOFF_ARGS=--release bash scripts/signoff.sh
 
 clean:
 	rm -rf build/orfs build/signoff build/ci

@@ -21,6 +21,10 @@ density_fill -rules $::env(SCE_FILL_CONFIG) \
     -area [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
                 [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
 
+# Fill beside the wires of the paths closest to failing is cleared, since
+# the extraction does not see its coupling
+source [file join [file dirname [info script]] fill_keepout.tcl]
+
 # Fill per layer
 set fills [dict create]
 foreach fill [$block getFills] {

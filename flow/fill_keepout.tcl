@@ -1,0 +1,171 @@
+# =============================================================================
+# fill_keepout.tcl    Fill cleared beside the wires of critical paths
+# =============================================================================
+
+# Sourced by fill.tcl after density_fill. The flow's extraction skips fill,
+# so the repair never saw its coupling. Fill closer than the space to a wire of
+# a net on a setup path under the margin at slow is removed, on the wire's own
+# layer and, if asked for, on the routing layers above and below it.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# -----------------------------------------------------------------------------
+# Nets of the paths under the margin
+# -----------------------------------------------------------------------------
+
+# SCE_KEEPOUT_SPEF is the slow extraction (times 1.12) of the database before
+# fill, which has the same wires
+if {![info exists ::env(SCE_KEEPOUT_SPEF)] || ![file exists $::env(SCE_KEEPOUT_SPEF)]} {
+    error "fill_keepout: SCE_KEEPOUT_SPEF names no SPEF file"
+}
+read_spef -corner slow $::env(SCE_KEEPOUT_SPEF)
+set_propagated_clock [all_clocks]
+
+# Grounded fill took up to 0.39 ns from a path at slow on run r05
+# (measurement f01), so paths within 0.4 ns of failing are cleared
+set keepout_margin 0.4
+if {[info exists ::env(SCE_KEEPOUT_MARGIN)]} {
+    set keepout_margin $::env(SCE_KEEPOUT_MARGIN)
+}
+
+# Clock nets are left alone. Grounded fill delayed the launch and capture
+# clocks of the worst r05 path alike (0.11 and 0.12 ns), and its data path by
+# 0.16 ns.
+set critical [dict create]
+set endpoints [dict create]
+set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 1000000 \
+               -endpoint_path_count 10 -unique_paths_to_endpoint -slack_max $keepout_margin]
+foreach path $paths {
+    dict set endpoints [get_full_name [get_property $path endpoint]] 1
+    foreach point [get_property $path points] {
+        set net [get_nets -quiet -of_objects [get_property $point pin]]
+        if {$net eq ""} {
+            continue
+        }
+        set net [sta::sta_to_db_net $net]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set critical [$net getName] $net
+        }
+    }
+}
+puts [format "Fill keepout: %d paths to %d endpoints under %.3f ns at slow, %d nets" \
+    [llength $paths] [dict size $endpoints] $keepout_margin [dict size $critical]]
+
+# -----------------------------------------------------------------------------
+# Wires of those nets, widened by the space
+# -----------------------------------------------------------------------------
+
+# Lateral coupling to a fill shape falls off with its distance to the wire,
+# and a second wire or fill shape in between screens it. The fill rules hold
+# fill 0.45 to 0.5 um off the wires of Metal2 and Metal3 and 1 um off those
+# of Metal1, Metal4 and Metal5, with 1 um shapes at 0.5 um from each other.
+# A shape that comes closer than the space is removed, so 1.5 um clears the
+# first row of fill beside a wire on every metal and leaves the rest. At 1 um
+# the first rows of Metal1, Metal4 and Metal5 stay in place.
+set keepout_space 1.5
+if {[info exists ::env(SCE_KEEPOUT_SPACE)]} {
+    set keepout_space $::env(SCE_KEEPOUT_SPACE)
+}
+set bloat [expr {round($keepout_space * $dbu)}]
+
+# With SCE_KEEPOUT_ADJACENT=1, fill on the routing layers just above and
+# below each wire is cleared within the same space too. On run r05 this took
+# the fill's cost on the worst path from 0.106 to 0.034 ns, but removed 3.6
+# times the fill, 1.7% of the die on Metal4.
+set keepout_adjacent 0
+if {[info exists ::env(SCE_KEEPOUT_ADJACENT)]} {
+    set keepout_adjacent $::env(SCE_KEEPOUT_ADJACENT)
+}
+set routing_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+        lappend routing_layers [$layer getName]
+    }
+}
+
+# Boxes are filed in square bins by layer, so that each fill shape is
+# compared with the wires near it only
+set bin [expr {20 * $dbu}]
+set boxes [dict create]
+set iterator [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set wire_shape [odb::dbWirePathShape]
+foreach net [dict values $critical] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    $iterator begin $wire
+    while {[$iterator getNextPath $wire_path]} {
+        while {[$iterator getNextShape $wire_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $wire_shape]
+            if {[$shape isVia]} {
+                continue
+            }
+            set level [lsearch $routing_layers [[$shape getTechLayer] getName]]
+            set layers [lrange $routing_layers \
+                [expr {max(0, $level - $keepout_adjacent)}] [expr {$level + $keepout_adjacent}]]
+            set box [list [expr {[$shape xMin] - $bloat}] [expr {[$shape yMin] - $bloat}] \
+                          [expr {[$shape xMax] + $bloat}] [expr {[$shape yMax] + $bloat}]]
+            lassign $box x0 y0 x1 y1
+            for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+                for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+                    foreach layer $layers {
+                        dict lappend boxes "$layer $bx $by" $box
+                    }
+                }
+            }
+        }
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Fill removal
+# -----------------------------------------------------------------------------
+
+set removed [dict create]
+set removed_area [dict create]
+foreach fill [$block getFills] {
+    set layer [[$fill getTechLayer] getName]
+    set rect [$fill getRect]
+    set fx0 [$rect xMin]
+    set fy0 [$rect yMin]
+    set fx1 [$rect xMax]
+    set fy1 [$rect yMax]
+    set hit 0
+    for {set bx [expr {$fx0 / $bin}]} {!$hit && $bx <= $fx1 / $bin} {incr bx} {
+        for {set by [expr {$fy0 / $bin}]} {!$hit && $by <= $fy1 / $bin} {incr by} {
+            if {![dict exists $boxes "$layer $bx $by"]} {
+                continue
+            }
+            foreach box [dict get $boxes "$layer $bx $by"] {
+                lassign $box x0 y0 x1 y1
+                if {$fx0 < $x1 && $fx1 > $x0 && $fy0 < $y1 && $fy1 > $y0} {
+                    set hit 1
+                    break
+                }
+            }
+        }
+    }
+    if {$hit} {
+        dict incr removed $layer
+        if {![dict exists $removed_area $layer]} {
+            dict set removed_area $layer 0.0
+        }
+        dict set removed_area $layer [expr {[dict get $removed_area $layer] + double($fx1 - $fx0) * ($fy1 - $fy0) / $dbu / $dbu}]
+        odb::dbFill_destroy $fill
+    }
+}
+
+# Removed shapes and their share of the die area, by layer
+set die [$block getDieArea]
+set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+set total 0
+dict for {layer count} $removed {
+    puts [format "Fill keepout %-10s %7d shapes removed, %9.1f um2, %.3f%% of the die" \
+        $layer $count [dict get $removed_area $layer] [expr {100.0 * [dict get $removed_area $layer] / $die_area}]]
+    incr total $count
+}
+puts [format "Fill keepout: %d shapes removed within %.2f um of %d nets, %s" $total $keepout_space \
+    [dict size $critical] [expr {$keepout_adjacent ? "same and adjacent layers" : "same layer"}]]
