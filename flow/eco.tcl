@@ -5,7 +5,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(SCE_ECO_INPUT) 5_route.sdc
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] layer_parasitics.tcl]
 source [file join [file dirname [info script]] route.tcl]
 source [file join [file dirname [info script]] eco_names.tcl]
 
@@ -287,6 +287,11 @@ proc repair_round {block round} {
 # One round on the extracted routed database
 # -----------------------------------------------------------------------------
 
+# Nets that the repair adds or changes have no extraction. With placement
+# estimates underneath the extracted parasitics, the repair sizes them with
+# their wires (fitted layer RC) instead of none (EST-0027): in run r06 a
+# fanout buffer sized without wires drove 460 fF for its limit of 300.
+estimate_parasitics -placement
 read_corners $::env(RESULTS_DIR)/$::env(SCE_ECO_SPEF)
 report_state "extracted $round"
 set violations [electrical_violations]
