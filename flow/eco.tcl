@@ -207,6 +207,15 @@ proc repair_round {block round} {
     remove_fillers
     global_route -start_incremental
 
+    # Nets that the repair adds or changes have no extraction. With placement
+    # estimates underneath the extracted parasitics, the repair sizes them
+    # with their wires (fitted layer RC) instead of none (EST-0027): in run
+    # r06 a fanout buffer sized without wires drove 460 fF for its limit of
+    # 300. Estimated before the incremental route began, repair_design
+    # stopped with EST-0104 in a round that called no insert_buffer first.
+    estimate_parasitics -placement
+    read_corners $::env(RESULTS_DIR)/$::env(SCE_ECO_SPEF)
+
     if {$round == 1} {
         split_far_clock_sinks $block 300 0.140
     }
@@ -287,11 +296,6 @@ proc repair_round {block round} {
 # One round on the extracted routed database
 # -----------------------------------------------------------------------------
 
-# Nets that the repair adds or changes have no extraction. With placement
-# estimates underneath the extracted parasitics, the repair sizes them with
-# their wires (fitted layer RC) instead of none (EST-0027): in run r06 a
-# fanout buffer sized without wires drove 460 fF for its limit of 300.
-estimate_parasitics -placement
 read_corners $::env(RESULTS_DIR)/$::env(SCE_ECO_SPEF)
 report_state "extracted $round"
 set violations [electrical_violations]
