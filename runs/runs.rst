@@ -55,6 +55,13 @@ r05b  7e4b1f7  repair, round 2    -1.140  -11.2   +0.020  .         0     6.45 (
 r05e  7e4b1f7  repair, round 3    -0.303  -1.56   +0.030  .         0     6.45 (die)  91,413
 r05f  fae7904  repair, round 4    -0.496  -2.71   +0.030  .         0     6.45 (die)  91,413
 r05s  510a5f8  sign-off timing    -0.064  -0.064  +0.030  0         0     6.45 (die)  91,413
+r06c  00547f9  clock tree repair  -0.20   .       0.050   .         .     6.45 (die)  91,413
+r06g  00547f9  global route       -0.238  -2.36   0.038   0         .     6.45 (die)  91,413
+r06d  00547f9  detailed route     .       .       .       0         0     6.45 (die)  91,413
+r06a  00547f9  repair, round 1    -0.822  -11.3   -0.038  .         0     6.45 (die)  91,413
+r06e  00547f9  repair, round 2    -0.305  -0.46   +0.026  .         0     6.45 (die)  91,413
+r06s  df64e34  sign-off timing    +0.035  0       +0.026  0         0     6.45 (die)  91,413
+r06b  0f9f070  repair, round 2    +0.059  0       +0.016  .         0     6.45 (die)  91,413
 ====  =======  =================  ======  ======  ======  ========  ====  ==========  ======
 
 2. Records
@@ -87,7 +94,13 @@ extraction before the round's repair, in the flow SDC. Run r05s is
 sign-off's slack, clocks and electrical checks on the final database of r05,
 with worst paths in ``r05_paths.txt``. Run k03 is the sky130 reference
 synthesized again with the fixed RTL (``make sky130``): 81,368 cells, 20,721
-flops, -1.036 ns at ss_100C_1v60 on the same lane path as k01. The r02e row is the repair on the routed database with
+flops, -1.036 ns at ss_100C_1v60 on the same lane path as k01. Run r06 (``r06_trial.rst``) tries the closure changes from the floorplan on
+the netlist of r05, on 12 threads; r06a and r06e are its repair rounds'
+extractions before each round's repair, in the flow SDC, and r06s is
+sign-off's slack, clocks and electrical checks on its final database, with
+hold at the fast corner. Row r06b is the extraction of round 2 after round 1
+was repeated from the routed r06 database with wire estimates under the
+extraction. The r02e row is the repair on the routed database with
 an incremental route, whose slack is the repair's own estimate and whose DRC
 figure is the router's marker count when it was stopped; r02f is the same
 repair routed again in full, timed by sign-off. The r02s hold figure is at the
