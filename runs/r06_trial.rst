@@ -116,9 +116,13 @@ found the same -0.822 ns and repaired 403 nets. Round 2 then extracted
 (12 and 10 loads, diodes of the router's antenna repair included), where
 r06 had had -0.305 ns and 24 misses. So round 1 now leaves no setup, slew
 or capacitance miss. Round 2 did not end as a round with nothing to do,
-because of those two nets, and its repair stopped at once with EST-0104
+because of those two nets. Its repair first stopped at once with EST-0104
 (inconsistent parasitics state) in repair_design, which round 1 had passed
-with the same order of commands.
+after an insert_buffer. With the estimates taken once the incremental route
+has begun (commit ``0f9f070``), round 2 mended the two nets (2 hold buffers,
+13 nets routed again). The r06b database then ran through fill and GDS;
+its sign-off was not run, and its views were built but not committed, since
+their headers name the build folder (``build/orfs_r06b``).
 
 5. Sign-off timing of the r06 database (r06s)
 =============================================
