@@ -25,15 +25,28 @@ density_fill -rules $::env(SCE_FILL_CONFIG) \
 # the extraction does not see its coupling
 source [file join [file dirname [info script]] fill_keepout.tcl]
 
-# Fill per layer
+# Fill per layer: its shapes, their area and their density over the core
+# and over the die (fill alone, without the wires and cells)
 set fills [dict create]
+set fill_area [dict create]
 foreach fill [$block getFills] {
-    dict incr fills [[$fill getTechLayer] getName]
+    set name [[$fill getTechLayer] getName]
+    set rect [$fill getRect]
+    dict incr fills $name
+    if {![dict exists $fill_area $name]} {
+        dict set fill_area $name 0.0
+    }
+    dict set fill_area $name [expr {[dict get $fill_area $name] + double([$rect dx]) * [$rect dy] / $dbu / $dbu}]
 }
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set die [$block getDieArea]
+set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
 foreach layer [[ord::get_db_tech] getLayers] {
     set name [$layer getName]
     if {[dict exists $fills $name]} {
-        puts [format "Fill  %-10s %8d" $name [dict get $fills $name]]
+        set area [dict get $fill_area $name]
+        puts [format "Fill  %-10s %8d shapes %11.1f um2  density %6.2f%% of the core, %6.2f%% of the die" \
+            $name [dict get $fills $name] $area [expr {100.0 * $area / $core_area}] [expr {100.0 * $area / $die_area}]]
     }
 }
 

@@ -32,12 +32,16 @@ if {[info exists ::env(SCE_KEEPOUT_MARGIN)]} {
 # Clock nets are left alone. Grounded fill delayed the launch and capture
 # clocks of the worst r05 path alike (0.11 and 0.12 ns), and its data path by
 # 0.16 ns.
+# Each net keeps the lowest slack of the paths through it, which decides
+# whether fill on the layers above and below is cleared too (below)
 set critical [dict create]
+set net_slack [dict create]
 set endpoints [dict create]
 set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 1000000 \
                -endpoint_path_count 10 -unique_paths_to_endpoint -slack_max $keepout_margin]
 foreach path $paths {
     dict set endpoints [get_full_name [get_property $path endpoint]] 1
+    set slack [get_property $path slack]
     foreach point [get_property $path points] {
         set net [get_nets -quiet -of_objects [get_property $point pin]]
         if {$net eq ""} {
@@ -45,7 +49,11 @@ foreach path $paths {
         }
         set net [sta::sta_to_db_net $net]
         if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            dict set critical [$net getName] $net
+            set name [$net getName]
+            dict set critical $name $net
+            if {![dict exists $net_slack $name] || $slack < [dict get $net_slack $name]} {
+                dict set net_slack $name $slack
+            }
         }
     }
 }
@@ -70,13 +78,22 @@ if {[info exists ::env(SCE_KEEPOUT_SPACE)]} {
 set bloat [expr {round($keepout_space * $dbu)}]
 
 # With SCE_KEEPOUT_ADJACENT=1, fill on the routing layers just above and
-# below each wire is cleared within the same space too. On run r05 this took
-# the fill's cost on the worst path from 0.106 to 0.034 ns, but removed 3.6
-# times the fill, 1.7% of the die on Metal4.
+# below each wire is cleared within the same space too, for the nets of paths
+# under SCE_KEEPOUT_ADJACENT_MARGIN (default: the whole keepout margin). On
+# run r05 this took the fill's cost on the worst path from 0.106 to 0.034 ns,
+# but at the full 0.4 ns margin it removed 3.6 times the fill, 1.7% of the die
+# on Metal4. On run r06 the same-layer keepout left a cost of up to 0.31 ns
+# (make fill-timing: +0.035 ns without fill, -0.273 ns with grounded fill),
+# so paths under 0.3 ns are the ones that the adjacent layers can still fail.
 set keepout_adjacent 0
 if {[info exists ::env(SCE_KEEPOUT_ADJACENT)]} {
     set keepout_adjacent $::env(SCE_KEEPOUT_ADJACENT)
 }
+set adjacent_margin $keepout_margin
+if {[info exists ::env(SCE_KEEPOUT_ADJACENT_MARGIN)]} {
+    set adjacent_margin $::env(SCE_KEEPOUT_ADJACENT_MARGIN)
+}
+set adjacent_nets 0
 set routing_layers {}
 foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] eq "ROUTING"} {
@@ -91,10 +108,15 @@ set boxes [dict create]
 set iterator [odb::dbWirePathItr]
 set wire_path [odb::dbWirePath]
 set wire_shape [odb::dbWirePathShape]
-foreach net [dict values $critical] {
+dict for {name net} $critical {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         continue
+    }
+    set reach 0
+    if {$keepout_adjacent && [dict get $net_slack $name] < $adjacent_margin} {
+        set reach 1
+        incr adjacent_nets
     }
     $iterator begin $wire
     while {[$iterator getNextPath $wire_path]} {
@@ -105,7 +127,7 @@ foreach net [dict values $critical] {
             }
             set level [lsearch $routing_layers [[$shape getTechLayer] getName]]
             set layers [lrange $routing_layers \
-                [expr {max(0, $level - $keepout_adjacent)}] [expr {$level + $keepout_adjacent}]]
+                [expr {max(0, $level - $reach)}] [expr {$level + $reach}]]
             set box [list [expr {[$shape xMin] - $bloat}] [expr {[$shape yMin] - $bloat}] \
                           [expr {[$shape xMax] + $bloat}] [expr {[$shape yMax] + $bloat}]]
             lassign $box x0 y0 x1 y1
@@ -167,5 +189,5 @@ dict for {layer count} $removed {
         $layer $count [dict get $removed_area $layer] [expr {100.0 * [dict get $removed_area $layer] / $die_area}]]
     incr total $count
 }
-puts [format "Fill keepout: %d shapes removed within %.2f um of %d nets, %s" $total $keepout_space \
-    [dict size $critical] [expr {$keepout_adjacent ? "same and adjacent layers" : "same layer"}]]
+puts [format "Fill keepout: %d shapes removed within %.2f um of %d nets, same layer; adjacent layers too for %d nets under %.3f ns" \
+    $total $keepout_space [dict size $critical] $adjacent_nets $adjacent_margin]

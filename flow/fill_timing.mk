@@ -2,7 +2,7 @@
 # fill_timing.mk    Setup timing with grounded metal fill
 # =============================================================================
 
-.PHONY: fill-timing
+.PHONY: fill-timing fill-timing-judge
 
 # The flow's extraction skips the fill, and so does sign-off's. fill-timing
 # extracts the final layout twice, with every fill shape drawn as grounded
@@ -19,8 +19,15 @@ $(FILL_TIMING_SPEF): $(FLOW_RESULTS)/6_final_%_slow.spef: $(FLOW_RESULTS)/6_fina
 # One extraction at a time, to keep to the thread count
 $(FLOW_RESULTS)/6_final_fill_slow.spef: | $(FLOW_RESULTS)/6_final_nofill_slow.spef
 
-# The log must hold both setup lines and ten endpoints
+# The log must hold both setup lines and ten endpoints, and the check fails
+# when setup with grounded fill is negative
 fill-timing: $(FILL_TIMING_SPEF) $(FLOW_SRAM_LIB) constraints/sce_func.sdc constraints/sce.sdc
 	$(FILL_TIMING_ORFS) SCE_FILL_TIMING_STEP=time run RUN_LOG_NAME_STEM=6_fill_timing
+	$(MAKE) --no-print-directory fill-timing-judge
+
+fill-timing-judge:
 	test $$(grep -c '^FILL_TIMING setup ' $(FILL_TIMING_LOG)) -eq 2
 	test $$(grep -c '^FILL_TIMING end ' $(FILL_TIMING_LOG)) -eq 10
+	awk '/^FILL_TIMING setup +fill / { found = 1; wns = $$5 } \
+	     END { if (!found) { print "fill-timing: no setup line with fill"; exit 1 } \
+	           printf "fill-timing: setup WNS with grounded fill %s ns\n", wns; exit !(wns + 0 >= 0) }' $(FILL_TIMING_LOG)

@@ -172,10 +172,15 @@ $(FLOW_FILL_CONFIG): $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json scripts/fill_co
 	python3 scripts/fill_config.py $< $@ $(FLOW_FILL_LAYERS) $(FLOW_FILL_ARGS)
 
 # The fill keepout times the slow extraction of the last repair round, which
-# is that of the final wires when the round found nothing to do
+# is that of the final wires when the round found nothing to do. Fill is
+# cleared within 1.5 um of the wires of nets on paths within 0.4 ns of
+# failing, on the wire's layer, and on the layers above and below for nets on
+# paths within 0.3 ns (the fill's cost left by the same-layer keepout on run
+# r06 was up to 0.31 ns)
+FLOW_KEEPOUT = SCE_KEEPOUT_MARGIN=0.4 SCE_KEEPOUT_SPACE=1.5 SCE_KEEPOUT_ADJACENT=1 SCE_KEEPOUT_ADJACENT_MARGIN=0.3
 $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_FILL_CONFIG) flow/fill.tcl flow/fill_keepout.tcl flow/eco_names.tcl
 	$(ORFS_ROUTE) SCE_FILL_CONFIG=$(abspath $(FLOW_FILL_CONFIG)) SCE_KEEPOUT_SPEF=$(abspath $(FLOW_RESULTS)/5_4_eco_2_slow.spef) \
-	    run RUN_SCRIPT=flow/fill.tcl RUN_LOG_NAME_STEM=6_1_fill
+	    $(FLOW_KEEPOUT) run RUN_SCRIPT=flow/fill.tcl RUN_LOG_NAME_STEM=6_1_fill
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_1_fill.odb
 	$(ORFS_ROUTE) do-6_final.sdc do-6_report

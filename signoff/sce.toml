@@ -140,7 +140,17 @@ built     = "build/views/sce_*.sdc"
 # Layout decks
 # -----------------------------------------------------------------------------
 
-# The GDS carries metal fill on Metal1 to TopMetal1 and Activ fill, so the
-# kit's density rules are run too
+# The GDS carries metal fill on Metal1 to TopMetal1 and Activ fill. The kit's
+# density rules judge a whole chip: they ask 25 to 70% TopMetal2 (TM2.c) over
+# the block's extent, and TopMetal2 belongs to the chip, so the block can
+# never meet them. They are run on the chip after its TopMetal2 work; the
+# fill stage reports the block's fill density on each layer
+# (doc/integration.rst, section 9).
+#
+# The extra rules are left out, as a release of over 10,000 cells leaves them
+# out: with them the DRC of run r03s took 2 h 6 min, which with the layout
+# build would keep the sign-off chain past its time. They are run once on the
+# closure run's GDS outside the chain, and the result is recorded in runs/.
 [decks]
-density = true
+density = false
+extra_rules = false
