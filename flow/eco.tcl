@@ -220,8 +220,12 @@ proc repair_round {block round} {
         split_far_clock_sinks $block 300 0.140
     }
 
+    # The setup margin of 0.1 ns holds the fill's coupling that neither
+    # extraction sees: with the fill keepout of the fill stage, grounded fill
+    # still took up to 0.087 ns from a path at slow (gen_lane[0]
+    # sin_x_part[64], r06b database, make fill-timing)
     repair_design -slew_margin 20 -cap_margin 20
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
     with_sram_pin_nets_released {
         repair_timing -hold -hold_margin 0.03 -skip_buffer_removal
     }

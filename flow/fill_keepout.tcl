@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # -----------------------------------------------------------------------------
-# Nets of the paths under the margin
+# Nets under the margin
 # -----------------------------------------------------------------------------
 
 # SCE_KEEPOUT_SPEF is the slow extraction (times 1.12) of the database before
@@ -22,43 +22,60 @@ if {![info exists ::env(SCE_KEEPOUT_SPEF)] || ![file exists $::env(SCE_KEEPOUT_S
 read_spef -corner slow $::env(SCE_KEEPOUT_SPEF)
 set_propagated_clock [all_clocks]
 
-# Grounded fill took up to 0.39 ns from a path at slow on run r05
-# (measurement f01), so paths within 0.4 ns of failing are cleared
-set keepout_margin 0.4
+# Nets are chosen by the worst setup slack at their driver, that is of every
+# path through them, and not by enumerating paths. With ten paths to each
+# endpoint (the first keepout), a path from gen_lane[0] sine[4] through three
+# long buffered nets (driver slack 0.16 ns) still lost 0.14 ns to the fill on
+# the r06b database, which its nets' keepout should have prevented.
+# Grounded fill took up to 0.43 ns from a path whose nets kept their fill
+# (gen_lane[0] sum_sur[33], +0.452 ns without fill, r06b) and up to 0.31 ns
+# with the same-layer keepout (r06), so nets on paths within 0.6 ns of failing
+# are cleared.
+set keepout_margin 0.6
 if {[info exists ::env(SCE_KEEPOUT_MARGIN)]} {
     set keepout_margin $::env(SCE_KEEPOUT_MARGIN)
 }
 
-# Clock nets are left alone. Grounded fill delayed the launch and capture
-# clocks of the worst r05 path alike (0.11 and 0.12 ns), and its data path by
-# 0.16 ns.
-# Each net keeps the lowest slack of the paths through it, which decides
-# whether fill on the layers above and below is cleared too (below)
+# Clock nets are left alone (their database type is CLOCK). Grounded fill
+# delayed the launch and capture clocks of the worst r05 path alike (0.11 and
+# 0.12 ns), and its data path by 0.16 ns. Each net keeps the slack at its
+# driver, which decides whether fill on the layers above and below is
+# cleared too (below).
 set critical [dict create]
 set net_slack [dict create]
-set endpoints [dict create]
-set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 1000000 \
-               -endpoint_path_count 10 -unique_paths_to_endpoint -slack_max $keepout_margin]
-foreach path $paths {
-    dict set endpoints [get_full_name [get_property $path endpoint]] 1
-    set slack [get_property $path slack]
-    foreach point [get_property $path points] {
-        set net [get_nets -quiet -of_objects [get_property $point pin]]
-        if {$net eq ""} {
-            continue
-        }
-        set net [sta::sta_to_db_net $net]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            set name [$net getName]
-            dict set critical $name $net
-            if {![dict exists $net_slack $name] || $slack < [dict get $net_slack $name]} {
-                dict set net_slack $name $slack
-            }
+# Ports are left out: each input drives only its port buffer beside the pin
+set drivers [get_pins -hierarchical -filter "direction == output" *]
+if {[llength $drivers] == 0} {
+    error "fill_keepout: no driver pins found"
+}
+set timed 0
+foreach pin $drivers {
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack]} {
+        continue
+    }
+    incr timed
+    if {$slack >= $keepout_margin} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        continue
+    }
+    set net [sta::sta_to_db_net $net]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        set name [$net getName]
+        dict set critical $name $net
+        if {![dict exists $net_slack $name] || $slack < [dict get $net_slack $name]} {
+            dict set net_slack $name $slack
         }
     }
 }
-puts [format "Fill keepout: %d paths to %d endpoints under %.3f ns at slow, %d nets" \
-    [llength $paths] [dict size $endpoints] $keepout_margin [dict size $critical]]
+if {$timed == 0} {
+    error "fill_keepout: no driver pin has a setup slack"
+}
+puts [format "Fill keepout: %d of %d driver pins timed, %d signal nets under %.3f ns at slow" \
+    $timed [llength $drivers] [dict size $critical] $keepout_margin]
 
 # -----------------------------------------------------------------------------
 # Wires of those nets, widened by the space
@@ -78,13 +95,12 @@ if {[info exists ::env(SCE_KEEPOUT_SPACE)]} {
 set bloat [expr {round($keepout_space * $dbu)}]
 
 # With SCE_KEEPOUT_ADJACENT=1, fill on the routing layers just above and
-# below each wire is cleared within the same space too, for the nets of paths
-# under SCE_KEEPOUT_ADJACENT_MARGIN (default: the whole keepout margin). On
-# run r05 this took the fill's cost on the worst path from 0.106 to 0.034 ns,
-# but at the full 0.4 ns margin it removed 3.6 times the fill, 1.7% of the die
-# on Metal4. On run r06 the same-layer keepout left a cost of up to 0.31 ns
-# (make fill-timing: +0.035 ns without fill, -0.273 ns with grounded fill),
-# so paths under 0.3 ns are the ones that the adjacent layers can still fail.
+# below each wire is cleared within the same space too, for the nets whose
+# driver slack is under SCE_KEEPOUT_ADJACENT_MARGIN (default: the whole
+# keepout margin). On run r05 this took the fill's cost on the worst path
+# from 0.106 to 0.034 ns, but at a 0.4 ns margin it removed 3.6 times the
+# fill, 1.7% of the die on Metal4. The same-layer keepout alone left a cost
+# of up to 0.31 ns (r06), so only the nets closest to failing get it.
 set keepout_adjacent 0
 if {[info exists ::env(SCE_KEEPOUT_ADJACENT)]} {
     set keepout_adjacent $::env(SCE_KEEPOUT_ADJACENT)

@@ -2,7 +2,7 @@
 # fill_timing.mk    Setup timing with grounded metal fill
 # =============================================================================
 
-.PHONY: fill-timing fill-timing-judge
+.PHONY: fill-timing fill-timing-judge fill-timing-selftest
 
 # The flow's extraction skips the fill, and so does sign-off's. fill-timing
 # extracts the final layout twice, with every fill shape drawn as grounded
@@ -31,3 +31,15 @@ fill-timing-judge:
 	awk '/^FILL_TIMING setup +fill / { found = 1; wns = $$5 } \
 	     END { if (!found) { print "fill-timing: no setup line with fill"; exit 1 } \
 	           printf "fill-timing: setup WNS with grounded fill %s ns\n", wns; exit !(wns + 0 >= 0) }' $(FILL_TIMING_LOG)
+
+# The judge is seen to fail on the r06 log (-0.2726 ns with grounded fill) and
+# to pass on the same lines with that figure made positive
+FILL_TIMING_SELF = build/fill_timing_selftest
+fill-timing-selftest:
+	mkdir -p $(FILL_TIMING_SELF)
+	if $(MAKE) --no-print-directory -s fill-timing-judge FILL_TIMING_LOG=tests/cases/fill_timing_r06.log; then \
+	    echo "fill-timing-selftest: the judge passed the r06 log"; exit 1; fi
+	sed 's/^FILL_TIMING setup  fill    wns  -0.2726/FILL_TIMING setup  fill    wns   0.0100/' \
+	    tests/cases/fill_timing_r06.log > $(FILL_TIMING_SELF)/positive.log
+	$(MAKE) --no-print-directory -s fill-timing-judge FILL_TIMING_LOG=$(FILL_TIMING_SELF)/positive.log
+	@echo "fill-timing-selftest: PASS"

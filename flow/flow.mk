@@ -173,11 +173,13 @@ $(FLOW_FILL_CONFIG): $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json scripts/fill_co
 
 # The fill keepout times the slow extraction of the last repair round, which
 # is that of the final wires when the round found nothing to do. Fill is
-# cleared within 1.5 um of the wires of nets on paths within 0.4 ns of
+# cleared within 1.5 um of the wires of nets on paths within 0.6 ns of
 # failing, on the wire's layer, and on the layers above and below for nets on
-# paths within 0.3 ns (the fill's cost left by the same-layer keepout on run
-# r06 was up to 0.31 ns)
-FLOW_KEEPOUT = SCE_KEEPOUT_MARGIN=0.4 SCE_KEEPOUT_SPACE=1.5 SCE_KEEPOUT_ADJACENT=1 SCE_KEEPOUT_ADJACENT_MARGIN=0.3
+# paths within 0.5 ns. On the r06b database, with 0.6 and 0.35 ns, setup with
+# grounded fill was +0.003 ns (+0.058 ns without fill), and a path at +0.395
+# ns without fill, whose nets kept the fill above and below, lost 0.35 ns
+# (gen_lane[0] sum_suu[42]). Further reasons are in flow/fill_keepout.tcl.
+FLOW_KEEPOUT = SCE_KEEPOUT_MARGIN=0.6 SCE_KEEPOUT_SPACE=1.5 SCE_KEEPOUT_ADJACENT=1 SCE_KEEPOUT_ADJACENT_MARGIN=0.5
 $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_FILL_CONFIG) flow/fill.tcl flow/fill_keepout.tcl flow/eco_names.tcl
 	$(ORFS_ROUTE) SCE_FILL_CONFIG=$(abspath $(FLOW_FILL_CONFIG)) SCE_KEEPOUT_SPEF=$(abspath $(FLOW_RESULTS)/5_4_eco_2_slow.spef) \
 	    $(FLOW_KEEPOUT) run RUN_SCRIPT=flow/fill.tcl RUN_LOG_NAME_STEM=6_1_fill

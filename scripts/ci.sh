@@ -37,6 +37,7 @@ step early        make early
 step tm2_self     make check-tm2-selftest
 step pins_self    make check-pins-selftest VIEWS_LEF=views/sce.lef
 step antenna_self make antenna-strict-selftest
+step fill_self    make fill-timing-selftest
 step crosskit     make crosskit
 step crosskit_self make crosskit-selftest
 

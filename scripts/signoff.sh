@@ -62,6 +62,7 @@ step xcheck          make xcheck
 step sram            make sram-check FLOW_THREADS="$check_threads"
 step sram_self       make sram-check-selftest FLOW_THREADS="$check_threads"
 step fill_timing     make fill-timing FLOW_THREADS="$check_threads"
+step fill_self       make fill-timing-selftest
 step antenna         make antenna-strict FLOW_THREADS="$check_threads"
 step antenna_self    make antenna-strict-selftest
 step crosskit        make crosskit
