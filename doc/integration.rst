@@ -16,14 +16,11 @@ supply pins are straps on TopMetal1, and TopMetal2 is left to the chip.
 
 Every figure in this document names the run that made it, mostly in a Run
 column of its table. Runs are those of the run table (SCE runs, section 1).
-The block is not signed off. The sign-off run of run r03 (r03s) met setup,
-hold and clock-pin slew, and its remaining misses (slew and capacitance
-limits) are listed in section 11. Run r03 is the routed database of run r02
-after the repair stage, so figures of the floorplan, pins and supply straps
-are those of run r02. The RTL was changed after run r03 for a fault of the
-sweep engine, and run r05 builds it again with the same die, pins and supply
-straps. Until run r05 is signed off, the figures of this document are those
-of the frozen RTL's layout, and the views in ``views/`` are those of run r03.
+The block is signed off by the closure run r07 (``make signoff`` from a
+fresh clone, sign-off run r07s: SIGNOFF PASS, section 11), and the views in
+``views/`` are those of run r07. The die, pins and supply straps are those
+of run r02, which later runs keep; figures of sections 2 and 4 that name
+runs r02 and r03 were not measured again on r07 unless a row says so.
 
 The outline is given in the following table.
 
@@ -35,7 +32,7 @@ core                     7.68 7.56 to 5,360.16 x 1,194.48 um         r02
 SRAM macros              8 x RM_IHPSG13_1P_512x64_c2_bm_bist         r02
 signal routing layers    Metal2 to Metal5 (Metal1 inside cells)      r02s
 supply pin layer         TopMetal1                                   r02s
-power on the workload    46.0 mW at typ_1p20V_25C                    r03s
+power on the workload    47.6 mW at typ_1p20V_25C                    r07s
 =======================  ==========================================  =====
 
 2. Pins
@@ -144,17 +141,17 @@ over its whole pin shape, at the power of the testbench workload.
 =====  ===========  ======  ================================  =====
 Net    Drop         mV      Power                             Run
 =====  ===========  ======  ================================  =====
-VDD    0.106%       1.27    46.0 mW, workload, typ_1p20V_25C  r03s
-VSS    0.106%       1.27    46.0 mW, workload, typ_1p20V_25C  r03s
+VDD    0.121%       1.45    47.6 mW, workload, typ_1p20V_25C  r07s
+VSS    0.127%       1.52    47.6 mW, workload, typ_1p20V_25C  r07s
 =====  ===========  ======  ================================  =====
 
 The limit of 2.5% (30 mV of 1.2 V on each rail) applies at the cells, so the
 block's own drop adds to the drop of the chip's grid up to the straps. With
-the figures of run r03 the chip's grid can take up to 2.39% (28.7 mV) at the
+the figures of run r07 the chip's grid can take up to 2.37% (28.5 mV) at the
 straps. The chip must feed every strap along its length, because a strap fed
 only at its ends adds the drop along it (SCE strip-centering engine:
 specification, section 4.4). The block's drop scales with its current, and
-would be about 0.46% at the 200 mW that the specification took for the strap
+would be about 0.53% at the 200 mW that the specification took for the strap
 pitch.
 
 4. Clocks and port budgets
@@ -389,42 +386,72 @@ bit 9 to tell which resets were applied.
 9. Layout state of the GDS
 ==========================
 
-The fill, antenna and deck state of the GDS is given in the following table.
+The fill, antenna and deck state of the GDS of the closure run r07 is given
+in the following table.
 
 ===================  ===================================================  =====
 Item                 State                                                Run
 ===================  ===================================================  =====
-filler cells         234,592 ``sg13g2_fill_1`` to ``sg13g2_fill_8``       r03
-                     placed in the rows
-decap cells          none, since the kit's decap cells break M1.b         r03
-density fill         none on any layer in run r03. From run r05 on, the   r03
-                     flow fills Metal1 to TopMetal1 (1 to 5 um shapes)
-                     and adds Activ fill, and leaves TopMetal2 empty
-TopMetal2            no shapes (``make check-tm2``)                       r03
-antenna check        0 violations (check_antennas)                        r03s
-antenna diodes       709 ``sg13g2_antennanp`` in the database             r03
-strict antenna deck  fails, one gate in the SRAM of bank 6 at a ratio     r03
-                     of 246.4 (accepted up to 220)
-DRC                  clean in the kit's KLayout decks, density not        r03s
-                     checked, SRAM macros as black boxes
-LVS                  clean on 128 ports, SRAM macros as black boxes       r03s
+filler cells         ``sg13g2_fill_1`` to ``sg13g2_fill_8`` in the rows   r07
+decap cells          none, since the kit's decap cells break M1.b         r07
+density fill         Metal1 to TopMetal1 (1 to 5 um shapes) and Activ;    r07
+                     none on TopMetal2 (table below)
+TopMetal2            no shapes (``make check-tm2``)                       r07
+antenna check        0 nets break an antenna rule (sign-off)              r07s
+strict antenna deck  pass: 4 gates marked, worst ratio 200.5, none over   r07
+                     the accepted 220, no SRAM gate
+DRC                  clean in the kit's main rules (590 rules); the       r07s
+                     extra rules and the density rules were not run
+                     (below); SRAM macros as black boxes
+LVS                  clean: 355,037 instances, 120,858 nets, 128 ports;   r07s
+                     SRAM macros as black boxes
 ===================  ===================================================  =====
 
-With the fill of run r05's flow, the kit's density deck passed every metal
-from Metal1 to TopMetal1 (36 to 42%, TopMetal1 45%), Activ (36.1%) and
-GatPoly (23.2%) on the r03 database, in the global rules and in every
-800 um window. It fails only TM2.c, since the block leaves TopMetal2 empty.
-The chip must fill TopMetal2 over the block to 25 to 70% in its own windows.
-The flow's extraction does not see the fill. The platform's sparser fill
-(5 x 2 um shapes), drawn as grounded metal on the r03 database, moved setup
-from +0.050 to -0.109 ns at slow. The flow's denser fill couples more, and
-its effect was not measured.
-Run r05 also places an antenna diode beside every SRAM input pin, and the
-strict antenna deck passes on its GDS (worst ratio 200.5, no SRAM gate). The chip's antenna
-check cannot see the gates behind the block's input pins, because
-OpenROAD's LEF abstract gives its pins no antenna areas. The chip should
-therefore place a diode on each net into the block or check its own GDS
-with the strict antenna deck.
+The kit's density rules judge a whole chip. They ask 25 to 70% TopMetal2
+(TM2.c) over the block's extent, and TopMetal2 belongs to the chip, so
+sign-off of the block leaves them out (``density = false``). The chip must
+run the kit's density rules after its TopMetal2 work, with its own fill over
+the block where a rule asks for it. The block's own fill, as the fill stage
+counts it from its own shapes (fill alone, in per cent of the core area,
+5,352.48 x 1,186.92 um, without the wires and cells under it), is given in
+the following table.
+
+=========  ===========  ============
+Layer      Fill shapes  Fill density
+=========  ===========  ============
+Metal1     222,331      8.14%
+Metal2     368,184      21.28%
+Metal3     271,557      18.37%
+Metal4     289,250      24.22%
+Metal5     316,507      30.65%
+TopMetal1  48,303       38.02%
+TopMetal2  none         none
+=========  ===========  ============
+
+Fill is left out within 1.5 um of the wires of nets on setup paths within
+0.6 ns of failing at slow, and on the layers above and below for those
+within 0.5 ns (112,498 shapes in r07, up to 2.5% of the die on a layer).
+With an earlier fill of the same rules, the kit's density deck passed every
+metal from Metal1 to TopMetal1 (36 to 42%), Activ (36.1%) and GatPoly
+(23.2%) on the r03 database, in the global rules and in every 800 um
+window; it was not run on the r07 GDS. The kit's extra DRC rules were not
+run on the r07 GDS either: sign-off leaves them out of the block's run, as
+a release of over 10,000 cells does, and their separate run
+(``signoff/sce_drc_extra.toml``) was stopped when the chain's sign-off ran
+out of memory beside it.
+
+Neither the flow's extraction nor sign-off's sees the fill. Drawn as
+grounded metal (``make fill-timing``, an upper bound, since the fill
+floats), the fill takes setup at slow in the functional mode from +0.041 to
+-0.228 ns on five ``u_window_state/pick_entry`` endpoints (r07). The chip's
+own timing of the block with fill must allow for that.
+
+The strict antenna deck (the kit's deck that does not count a driver that
+only a higher metal joins) passes on the r07 GDS. The chip's antenna check
+cannot see the gates behind the block's input pins, because OpenROAD's LEF
+abstract gives its pins no antenna areas. The chip should therefore place a
+diode on each net into the block or check its own GDS with the strict
+antenna deck.
 
 10. Views
 =========
@@ -444,40 +471,76 @@ netlist           gate-level Verilog of the final database
 SPEF              parasitics extracted from the final database
 ================  ======================================================
 
-The comparison of the Liberty views with flat timing of the final database is
-given in the record of run v01. The checks of the views are given in the
-following table.
+The views in views/ are those of the closure run r07 (flow commit
+``81c51f7``). The checks of the views are given in the following table.
 
 ==========================  ===============================================  ===================================
 Check                       Comparison                                       State
 ==========================  ===============================================  ===================================
-rebuilt (sign-off)          committed views against views built afresh,      r03s: pass, 9 of 9 items
+rebuilt (sign-off)          committed views against views built afresh,      r07s: pass, 9 of 9 items
                             Liberty figures within 1%
-pin check (own)             LEF pins against the pin-order file              r03: pass, 126 of 126 pins
+pin check (own)             LEF pins against the pin-order file              r07: pass, 126 signal pins
+hand-off SDC (own)          hand-off SDC against the project's SDC, worst    r07: pass (``make views-compare``)
+                            slack and 15 ports, each mode and corner
 ==========================  ===============================================  ===================================
+
+10.1 Margin for a chip that times the models
+--------------------------------------------
+
+``make views-compare`` also times each Liberty model in a wrapper beside the
+flat netlist with its SPEF, with the same port constraints, once with the
+SDC's 5% derates and once without. Without derates, model and flat timing
+agree to 1 ps on every data input and output. With the derates the models
+are optimistic, since a model holds its setup and hold checks as fixed
+values that a chip's derate does not reach. Their resets are optimistic in
+any case: the reset bound (``set_max_delay -ignore_clock_latency``) leaves
+out the clock latency that the model's reset checks fold in. The margin that
+a chip must add when it times the models, the largest model-minus-flat slack
+of the r07 database (``scripts/views_margin.py`` on ``build/views/compare.txt``),
+is given in the following table in ns. Positive figures are optimism of the
+model.
+
+===============================  ===========  ===========  ===========
+Ports, check                     slow         typical      fast
+===============================  ===========  ===========  ===========
+inputs (pix, host, scan), setup  0.269        0.167        0.107
+inputs, hold                     0.219        0.142        0.101
+outputs (host, scan), either     0.001        0.001        0.001
+``rst_pix_n``, ``rst_host_n``,   2.393 func,  1.597 func,  1.155 func,
+recovery (model's setup arc)     3.752 shift  2.460 shift  1.729 shift
+===============================  ===========  ===========  ===========
+
+The same figures hold in both modes for the data ports. A chip that times
+the models with derates must therefore tighten its checks at the block's
+inputs by these margins, or time the block flat from ``sce.v`` and the SPEF
+files. The resets must be timed flat, or with the block's internal clock
+insertion (up to 3.75 ns at slow) added to their requirement. The models
+have no removal arc on the resets; sign-off times removal in the flat
+netlist (+0.341 ns at fast in r07s).
 
 11. Sign-off state
 ==================
 
-The misses of the sign-off run r03s are given in the following table. The
-views of section 10 carry them until a later run closes them.
+The full sign-off of the closure run r07 (run r07s, ``signoff run
+--record`` on the r07 build with its views committed) ends in SIGNOFF PASS:
+30 checks passed, and frozen, levels, faults and record were not
+applicable. The release run on the same build (run r07r, ``signoff run
+--release``, commit ``5ca9995``) ended in SIGNOFF PASS with the same
+figures. The figures are given in the following table.
 
-===================  ===========================================================  =====
-Check                Miss                                                         Run
-===================  ===========================================================  =====
-electrical, slew     7 SRAM input pins over their 0.595 ns limit at slow, worst   r03s
-                     0.664 ns
-electrical, cap.     19 pins over their limit at slow (15 SRAM ``A_DOUT`` pins,   r03s
-                     worst 84.4 fF for 64, and 4 repair buffers, worst 348 fF
-                     for 300), 2 at typical, 1 at fast
-===================  ===========================================================  =====
+======================================  ==============================================
+Figure                                  r07s
+======================================  ==============================================
+setup WNS at slow, func / shift         +0.041 / +17.585 ns, TNS 0 in both modes
+setup WNS, func, typical / fast         +3.240 / +4.002 ns
+hold WNS, fast / typical / slow         +0.017 / +0.087 / +0.135 ns (both modes)
+slew, capacitance, fanout               no miss at any corner
+clock-pin slew at typical               121.1 ps (limit 150)
+IR drop                                 0.127% (VSS), 0.121% (VDD)
+DRC / LVS                               clean (main rules) / clean
+======================================  ==============================================
 
-Setup, hold and clock-pin slew are met in both modes at every corner
-(worst setup +0.050 ns at slow, worst hold +0.030 ns at fast, clock-pin slew
-136 ps at typical).
-
-On the rebuilt block of run r05, sign-off's timing checks (run r05s) leave
-one setup endpoint at -0.064 ns in the functional mode at slow and one pin at
-301 fF for 300, and meet hold (+0.030 ns at fast), clock-pin slew (111 ps),
-every slew limit and every SRAM pin limit. Its full sign-off and views are
-not yet made.
+Items that sign-off of the block does not judge, and which the chip must
+therefore take up, are the kit's density rules and extra DRC rules on the
+r07 GDS (section 9), the fill's coupling in timing (section 9) and the
+margins of the timing models (section 10.1).

@@ -62,6 +62,12 @@ r06a  00547f9  repair, round 1    -0.822  -11.3   -0.038  .         0     6.45 (
 r06e  00547f9  repair, round 2    -0.305  -0.46   +0.026  .         0     6.45 (die)  91,413
 r06s  df64e34  sign-off timing    +0.035  0       +0.026  0         0     6.45 (die)  91,413
 r06b  0f9f070  repair, round 2    +0.059  0       +0.016  .         0     6.45 (die)  91,413
+f02a  248d312  fill keepout       -0.048  -0.081  .       .         .     6.45 (die)  91,413
+f02b  81c51f7  fill keepout       +0.003  0       .       .         .     6.45 (die)  91,413
+r07a  81c51f7  repair, round 1    -0.822  -11.3   -0.038  .         0     6.45 (die)  91,413
+r07e  81c51f7  repair, round 2    -0.271  -1.83   -0.030  .         0     6.45 (die)  91,413
+r07s  5e4ba6b  sign-off (full)    +0.041  0       +0.017  0         0     6.45 (die)  91,413
+r07r  5ca9995  sign-off release   +0.041  0       +0.017  0         0     6.45 (die)  91,413
 ====  =======  =================  ======  ======  ======  ========  ====  ==========  ======
 
 2. Records
@@ -105,5 +111,14 @@ an incremental route, whose slack is the repair's own estimate and whose DRC
 figure is the router's marker count when it was stopped; r02f is the same
 repair routed again in full, timed by sign-off. The r02s hold figure is at the
 fast corner in sign-off's own extraction. The
-placement repair of p05r is a full repair_timing; p02r, p03r and p04r used six
+Rows f02a and f02b are fill-keepout trials on the r06b database, slack with
+the fill drawn as grounded metal (``make fill-timing``); their hold is not
+timed; f02b ran the keepout script of ``81c51f7`` with an adjacent-layer
+margin of 0.35 ns, which that commit then set to 0.5 ns. Run r07 (``r07_closure.rst``) is the closure run from a fresh clone
+(``make signoff``); its stages up to detailed routing are those of r06 (the
+routed database is equal), r07a and r07e are its repair rounds' extractions
+before each round's repair, r07s is the full sign-off on its final
+database, with the hold figure at the fast corner, and r07r the release run
+(``signoff run --release``) on the same build. Its synthesized netlist equals that of r05.
+The placement repair of p05r is a full repair_timing; p02r, p03r and p04r used six
 passes without pin swaps, and a full repair of p04 gave -0.526 ns.
