@@ -226,10 +226,13 @@ foreach scene {slow typ fast} {
 # Drivers and diodes beside the pins
 # -----------------------------------------------------------------------------
 
-# The self-test moves the first input's driver 200 um away from its pin
+# The self-test moves the first input's driver 200 um away from its pin.
+# The flow places the pin drivers FIRM, which forbids a move (ODB-0359), so
+# the driver is released first; the database is not written.
 if {[info exists ::env(SCE_SRAM_CHECK_MOVE)]} {
     set driver [[lindex $inputs 0 1] getInst]
     lassign [$driver getLocation] x y
+    $driver setPlacementStatus PLACED
     $driver setLocation [expr {$x + round(200 * $dbu)}] $y
     puts "SRAM check self-test: [$driver getName] moved by 200 um"
 }

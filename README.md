@@ -27,9 +27,9 @@ passed`. The release run on the same build at commit `5ca9995` (run r07r,
 `signoff run --release`, which compares the figures with that record)
 ended in `SIGNOFF PASS sce: 31 passed`.
 
-Release 1.0 is not yet declared. Two own checks of the chain fail on the
-r07 database (below), and the kit's extra DRC rules have not yet run on its
-GDS.
+Release 1.0 is not yet declared. The own fill-timing check fails on the
+r07 database, the SRAM check's self-test failed in the chain (fixed after,
+below), and the kit's extra DRC rules have not yet run on its GDS.
 
 The figures below come from the runs named in the table (runs/runs.rst,
 runs/r07_closure.rst); they are those of commit `5e4ba6b` and its build.
@@ -72,9 +72,12 @@ Open:
   0.45 to 0.71 ns of slew, which turn small load changes into 15 to 39 ps
   each. Second attempt of three (signoff/pending, own row); the third is to
   give such nets a tighter slew target in the repair.
-- The SRAM check's self-test (`make sram-check-selftest`) fails: it moves a
-  pin driver that the flow has placed FIRM since commit `00547f9`
-  (ODB-0359). The SRAM check itself passes.
+- The SRAM check's self-test failed in the r07 chain: it moved a pin driver
+  that the flow places FIRM since commit `00547f9` (ODB-0359). It now
+  releases the driver first and passes on the r07 database (after the
+  release run; see runs/r07_closure.rst, section 6). That change is in
+  flow/, so views built at a later commit name that commit in their
+  headers, and the next closure run commits its own views.
 - The kit's extra DRC rules (`signoff/sce_drc_extra.toml`) have not run on
   the r07 GDS: sign-off leaves them out, as a release of over 10,000 cells
   does, and their separate run was stopped when the chain's own sign-off run
