@@ -308,8 +308,11 @@ in views/ equal the built ones.
 
 Release 1.0 is not declared on this run: the fill-timing bound and the SRAM
 check's self-test failed in the chain (section 6; fixed after), and the
-extra DRC rules have not run (section 8). ``make sky130`` was not run again at this commit; the cross-kit
-comparison ran in the chain at ``81c51f7`` (section 6).
+extra DRC rules have not run (section 8). At the release run's commit
+``5ca9995``, on the same build, ``make sky130`` gave the sky130 reference
+81,368 cells (20,721 flops) and -1.036 ns at ss_100C_1v60 (the figures of
+run k03), and ``make crosskit`` passed: 484 words identical in value,
+clk_pix cycle and clk_host cycle.
 
 8. Extra DRC rules
 ==================
@@ -340,7 +343,6 @@ The configuration was tried on the r06 GDS first, and started its decks.
 
 - The kit's extra DRC rules and density rules on the r07 GDS (sections 8
   and 5).
-- ``make sky130`` at the release commit.
 - The views' comparison with flat timing ran on the r07 build
   (``make views-compare``, passed; margins in doc/integration.rst, section
   10.1); the views were not used in a chip-level run.
