@@ -212,7 +212,11 @@ in all. The own pending row ``own:fill_timing`` stays with this figure.
 The third attempt is planned from this path: the slow, long fanout chains of
 ``u_window_state`` are the cause, so the repair must give nets on paths
 near failing a tighter slew target (or the queue's fanout a tree of its
-own), rather than more keepout.
+own), rather than more keepout. A trial on the r07 database (f03: the fill
+stage and ``make fill-timing`` again with a keepout space of 3.0 um instead
+of 1.5, 4 threads) bears this out: it removed 170,366 shapes (3.1% of the
+die on Metal4 and on TopMetal1) and moved the bound only from -0.228 to
+-0.206 ns (TNS -0.596 ns, the same five endpoints).
 
 6. Own checks of the chain
 ==========================

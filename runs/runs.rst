@@ -68,6 +68,7 @@ r07a  81c51f7  repair, round 1    -0.822  -11.3   -0.038  .         0     6.45 (
 r07e  81c51f7  repair, round 2    -0.271  -1.83   -0.030  .         0     6.45 (die)  91,413
 r07s  5e4ba6b  sign-off (full)    +0.041  0       +0.017  0         0     6.45 (die)  91,413
 r07r  5ca9995  sign-off release   +0.041  0       +0.017  0         0     6.45 (die)  91,413
+f03   32e54db  fill keepout 3 um  -0.206  -0.596  .       .         .     6.45 (die)  91,413
 ====  =======  =================  ======  ======  ======  ========  ====  ==========  ======
 
 2. Records
@@ -119,6 +120,8 @@ margin of 0.35 ns, which that commit then set to 0.5 ns. Run r07 (``r07_closure.
 routed database is equal), r07a and r07e are its repair rounds' extractions
 before each round's repair, r07s is the full sign-off on its final
 database, with the hold figure at the fast corner, and r07r the release run
-(``signoff run --release``) on the same build. Its synthesized netlist equals that of r05.
+(``signoff run --release``) on the same build. Row f03 is the fill stage of
+the r07 database again with a keepout space of 3.0 um, slack with grounded
+fill. Its synthesized netlist equals that of r05.
 The placement repair of p05r is a full repair_timing; p02r, p03r and p04r used six
 passes without pin swaps, and a full repair of p04 gave -0.526 ns.

@@ -70,8 +70,9 @@ Open:
   `u_window_state/pick_entry` endpoints, although the fill was cleared on
   three layers beside their nets. The path runs through fanout buffers with
   0.45 to 0.71 ns of slew, which turn small load changes into 15 to 39 ps
-  each. Second attempt of three (signoff/pending, own row); the third is to
-  give such nets a tighter slew target in the repair.
+  each; a keepout of 3 um instead of 1.5 um moved the bound only to -0.206
+  ns (trial f03). Second attempt of three (signoff/pending, own row); the
+  third is to give such nets a tighter slew target in the repair.
 - The SRAM check's self-test failed in the r07 chain: it moved a pin driver
   that the flow places FIRM since commit `00547f9` (ODB-0359). It now
   releases the driver first and passes on the r07 database (after the
