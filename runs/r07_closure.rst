@@ -206,8 +206,8 @@ path to ``pick_entry[13]`` is sign-off's worst setup path. Its nets did lose
 their fill on three layers (their capacitance grew by 1 to 13% with the
 fill), but the path runs through a chain of fanout buffers whose slews are
 0.45 to 0.71 ns at slow (``fanout56112``, ``fanout56368``,
-``fanout56367``, ``place49145``), so each small load change costs 15 to
-39 ps, and the launch and capture clocks take another few ps each: 0.27 ns
+``fanout56367``, ``place49145``; a buf_2 drives 221 fF at 0.70 ns, and
+buf_1 stages follow it), so each small load change costs 15 to 39 ps, and the launch and capture clocks take another few ps each: 0.27 ns
 in all. The own pending row ``own:fill_timing`` stays with this figure.
 The third attempt is planned from this path: the slow, long fanout chains of
 ``u_window_state`` are the cause, so the repair must give nets on paths
