@@ -194,6 +194,85 @@ proc split_far_clock_sinks {block reach limit} {
 }
 
 # -----------------------------------------------------------------------------
+# Slow drivers on paths near failing
+# -----------------------------------------------------------------------------
+
+# Fill that neither extraction sees adds capacitance to every net, and a
+# driver that slews slowly turns each fF into delay. On the r07 database the
+# worst path with grounded fill (u_window_state pick_entry[13], -0.228 ns
+# against +0.041 ns without fill) ran through fanout buffers of 0.45 to 0.71
+# ns of slew at slow, and lost 15 to 39 ps on each such net. Drivers on paths
+# within the fill keepout's reach (0.6 ns) whose output slews more than
+# 0.35 ns at slow take the next larger size of their cell: buffers and
+# inverters go to size 4, 8 or 16, other cells to twice their size where
+# the library has it. Trial on the r07 database with its own parasitics
+# (516 cells): +0.041 -> +0.094 ns without fill, -0.228 -> +0.061 ns with
+# grounded fill. The repair that follows mends what the larger input pins
+# cost upstream. Cells that are not PLACED (the SRAM pin cells are FIRM)
+# and dont_touch cells keep their size.
+proc slow_drivers {block slack_limit slew_limit} {
+    set drivers {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[$inst getPlacementStatus] ne "PLACED" || [$inst isDoNotTouch]} {
+                continue
+            }
+            set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            set slack [get_property $pin slack_max]
+            if {![string is double -strict $slack] || $slack >= $slack_limit} {
+                continue
+            }
+            set slew [get_property $pin slew_max]
+            if {![string is double -strict $slew] || $slew <= $slew_limit} {
+                continue
+            }
+            set larger [larger_master [[$inst getMaster] getName]]
+            if {$larger ne "NULL"} {
+                lappend drivers [list $inst $larger]
+            }
+        }
+    }
+    return $drivers
+}
+
+proc larger_master {name} {
+    if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $name -> base size]} {
+        return NULL
+    }
+    if {$base in {sg13g2_buf sg13g2_inv}} {
+        set sizes {4 8 16}
+    } else {
+        set sizes [list [expr {2 * $size}]]
+    }
+    foreach larger $sizes {
+        if {$larger > $size} {
+            return [[ord::get_db] findMaster ${base}_$larger]
+        }
+    }
+    return NULL
+}
+
+proc strengthen_slow_drivers {drivers} {
+    set sizes [dict create]
+    foreach driver $drivers {
+        lassign $driver inst master
+        dict incr sizes "[[$inst getMaster] getName] -> [$master getName]"
+        $inst swapMaster $master
+    }
+    dict for {change count} $sizes {
+        puts [format "ECO slow driver %-40s %5d" $change $count]
+    }
+    puts "ECO slow drivers made larger: [llength $drivers]"
+}
+
+# -----------------------------------------------------------------------------
 # Repair round
 # -----------------------------------------------------------------------------
 
@@ -225,6 +304,7 @@ proc repair_round {block round} {
     # still took up to 0.087 ns from a path at slow (gen_lane[0]
     # sin_x_part[64], r06b database, make fill-timing)
     repair_design -slew_margin 20 -cap_margin 20
+    strengthen_slow_drivers [slow_drivers $block 0.6 0.35]
     repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
     with_sram_pin_nets_released {
         repair_timing -hold -hold_margin 0.03 -skip_buffer_removal
@@ -306,7 +386,9 @@ set violations [electrical_violations]
 puts "ECO extracted $round: $violations slew, capacitance and fanout violations"
 report_check_types -max_slew -max_capacitance -violators -digits 3
 
-if {$violations == 0 && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+set slow [llength [slow_drivers $block 0.6 0.35]]
+puts "ECO extracted $round: $slow slow drivers on paths within 0.6 ns of failing"
+if {$violations == 0 && $slow == 0 && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
     puts "ECO round $round: nothing to repair"
 } else {
     repair_round $block $round
