@@ -10,6 +10,11 @@ source [file join [file dirname [info script]] route.tcl]
 source [file join [file dirname [info script]] eco_names.tcl]
 
 set round $::env(SCE_ECO_ROUND)
+# The slow-driver sizing runs in every round but the last (flow/flow.mk)
+set ::sizing $::env(SCE_ECO_SLOW_DRIVERS)
+if {$::sizing ni {0 1}} {
+    error "eco: SCE_ECO_SLOW_DRIVERS must be 0 or 1, not $::sizing"
+}
 
 # -----------------------------------------------------------------------------
 # Procedures of a repair round
@@ -304,7 +309,9 @@ proc repair_round {block round} {
     # still took up to 0.087 ns from a path at slow (gen_lane[0]
     # sin_x_part[64], r06b database, make fill-timing)
     repair_design -slew_margin 20 -cap_margin 20
-    strengthen_slow_drivers [slow_drivers $block 0.6 0.35]
+    if {$::sizing} {
+        strengthen_slow_drivers [slow_drivers $block 0.6 0.35]
+    }
     repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
     with_sram_pin_nets_released {
         repair_timing -hold -hold_margin 0.03 -skip_buffer_removal
@@ -386,8 +393,13 @@ set violations [electrical_violations]
 puts "ECO extracted $round: $violations slew, capacitance and fanout violations"
 report_check_types -max_slew -max_capacitance -violators -digits 3
 
-set slow [llength [slow_drivers $block 0.6 0.35]]
-puts "ECO extracted $round: $slow slow drivers on paths within 0.6 ns of failing"
+set slow 0
+if {$::sizing} {
+    set slow [llength [slow_drivers $block 0.6 0.35]]
+    puts "ECO extracted $round: $slow slow drivers on paths within 0.6 ns of failing"
+} else {
+    puts "ECO extracted $round: no slow-driver sizing in this round"
+}
 if {$violations == 0 && $slow == 0 && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
     puts "ECO round $round: nothing to repair"
 } else {

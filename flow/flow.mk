@@ -137,25 +137,35 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
 # modes' paths. Every repair before routing leaves 20% under the slew and
 # capacitance limits, and the routed repair keeps 20% as well, which covers
 # the gap between its estimate of the buffers it adds and their extraction.
-# The second round must find nothing to do, and says so in its log.
+# Each round's changes are timed only by the next round's extraction. Run
+# r08 ended its second round with an estimate of +0.073 ns, and sign-off found
+# -0.066 ns on one endpoint (gen_lane[0] sin_x_part[64], an a22oi_1 without a
+# larger size driving 56 fF at 0.75 ns of slew into a buf_8 made larger by
+# round 2). A third round therefore repairs what the extraction of the second
+# round's wires shows, without the slow-driver sizing, so that the last
+# changes are the repair's own few; it says in its log when it finds nothing
+# to do.
 FLOW_SRAM_TYP    = $(FLOW_WORK)/lib/$(FLOW_SRAM)_typ_1p20V_25C.lib
 FLOW_ECO_CORNERS = CORNERS="slow typ fast" \
                    TYP_LIB_FILES="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(FLOW_SRAM_TYP)"
 FLOW_ECO_FILES   = flow/eco.tcl flow/eco_extract.tcl flow/eco_names.tcl flow/spef_scale.py flow/route.tcl flow/sram_hold.tcl
 
-# eco_round INPUT ROUND OUTPUT
+# eco_round INPUT ROUND OUTPUT SLOW_DRIVERS
 define eco_round
 	$(ORFS_ROUTE) SCE_ECO_INPUT=$(1) SCE_ECO_SPEF=5_4_eco_$(2) \
 	    run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_$(2)_extract
 	$(ORFS_ROUTE) $(FLOW_ECO_CORNERS) SCE_ECO_INPUT=$(1) SCE_ECO_SPEF=5_4_eco_$(2) SCE_ECO_ROUND=$(2) \
-	    SCE_ECO_OUTPUT=$(3) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(2)
+	    SCE_ECO_SLOW_DRIVERS=$(4) SCE_ECO_OUTPUT=$(3) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(2)
 endef
 
 $(FLOW_RESULTS)/5_4_eco_1.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_SRAM_TYP) $(FLOW_ECO_FILES)
-	$(call eco_round,5_route.odb,1,5_4_eco_1.odb)
+	$(call eco_round,5_route.odb,1,5_4_eco_1.odb,1)
 
-$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_4_eco_1.odb
-	$(call eco_round,5_4_eco_1.odb,2,5_4_eco.odb)
+$(FLOW_RESULTS)/5_4_eco_2.odb: $(FLOW_RESULTS)/5_4_eco_1.odb
+	$(call eco_round,5_4_eco_1.odb,2,5_4_eco_2.odb,1)
+
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_4_eco_2.odb
+	$(call eco_round,5_4_eco_2.odb,3,5_4_eco.odb,0)
 
 # Metal fill from Metal1 to TopMetal1, since TopMetal2 belongs to the chip.
 # The platform's 5 x 2 um shapes left Metal2 at 22% and Metal3 at 25% of the
@@ -181,7 +191,7 @@ $(FLOW_FILL_CONFIG): $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json scripts/fill_co
 # (gen_lane[0] sum_suu[42]). Further reasons are in flow/fill_keepout.tcl.
 FLOW_KEEPOUT = SCE_KEEPOUT_MARGIN=0.6 SCE_KEEPOUT_SPACE=1.5 SCE_KEEPOUT_ADJACENT=1 SCE_KEEPOUT_ADJACENT_MARGIN=0.5
 $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_FILL_CONFIG) flow/fill.tcl flow/fill_keepout.tcl flow/eco_names.tcl
-	$(ORFS_ROUTE) SCE_FILL_CONFIG=$(abspath $(FLOW_FILL_CONFIG)) SCE_KEEPOUT_SPEF=$(abspath $(FLOW_RESULTS)/5_4_eco_2_slow.spef) \
+	$(ORFS_ROUTE) SCE_FILL_CONFIG=$(abspath $(FLOW_FILL_CONFIG)) SCE_KEEPOUT_SPEF=$(abspath $(FLOW_RESULTS)/5_4_eco_3_slow.spef) \
 	    $(FLOW_KEEPOUT) run RUN_SCRIPT=flow/fill.tcl RUN_LOG_NAME_STEM=6_1_fill
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_1_fill.odb
