@@ -69,6 +69,10 @@ r07e  81c51f7  repair, round 2    -0.271  -1.83   -0.030  .         0     6.45 (
 r07s  5e4ba6b  sign-off (full)    +0.041  0       +0.017  0         0     6.45 (die)  91,413
 r07r  5ca9995  sign-off release   +0.041  0       +0.017  0         0     6.45 (die)  91,413
 f03   32e54db  fill keepout 3 um  -0.206  -0.596  .       .         .     6.45 (die)  91,413
+e01   8886ec3  slow drivers est.  +0.061  0       .       .         .     6.45 (die)  91,413
+e01r  8886ec3  repair, round 1    +0.077  0       +0.030  .         0     6.45 (die)  91,413
+r08a  8886ec3  repair, round 1    -0.822  -11.3   -0.038  .         0     6.45 (die)  91,413
+r08e  8886ec3  repair, round 2    +0.019  0       -0.030  .         0     6.45 (die)  91,413
 ====  =======  =================  ======  ======  ======  ========  ====  ==========  ======
 
 2. Records
@@ -123,5 +127,13 @@ database, with the hold figure at the fast corner, and r07r the release run
 (``signoff run --release``) on the same build. Row f03 is the fill stage of
 the r07 database again with a keepout space of 3.0 um, slack with grounded
 fill. Its synthesized netlist equals that of r05.
+Row e01 is the slow-driver sizing of the third fill-timing attempt tried in
+a timing session on the r07 final database with its own parasitics (516
+cells made larger, no routing), slack with grounded fill; e01r is repair
+round 1 of that script on the routed r07 database (3 threads), the repair's
+own estimate, routed to 0 markers and stopped in its antenna passes. Run r08
+(``r08_closure.rst``) is the closure run of commit ``8886ec3`` from a fresh
+clone; its routed database equals that of r07, and r08a and r08e are its
+repair rounds' extractions before each round's repair.
 The placement repair of p05r is a full repair_timing; p02r, p03r and p04r used six
 passes without pin swaps, and a full repair of p04 gave -0.526 ns.
