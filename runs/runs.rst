@@ -73,6 +73,10 @@ e01   8886ec3  slow drivers est.  +0.061  0       .       .         .     6.45 (
 e01r  8886ec3  repair, round 1    +0.077  0       +0.030  .         0     6.45 (die)  91,413
 r08a  8886ec3  repair, round 1    -0.822  -11.3   -0.038  .         0     6.45 (die)  91,413
 r08e  8886ec3  repair, round 2    +0.019  0       -0.030  .         0     6.45 (die)  91,413
+r08r  37a10c2  sign-off release   -0.066  -0.066  +0.015  0         0     6.45 (die)  91,413
+r09c  a62d210  repair, round 3    -0.066  -0.066  +0.015  .         0     6.45 (die)  91,413
+r09s  e00369f  sign-off (full)    +0.010  0       +0.017  0         0     6.45 (die)  91,413
+r09r  c1529fa  sign-off release   +0.010  0       +0.017  0         0     6.45 (die)  91,413
 ====  =======  =================  ======  ======  ======  ========  ====  ==========  ======
 
 2. Records
@@ -135,5 +139,10 @@ own estimate, routed to 0 markers and stopped in its antenna passes. Run r08
 (``r08_closure.rst``) is the closure run of commit ``8886ec3`` from a fresh
 clone; its routed database equals that of r07, and r08a and r08e are its
 repair rounds' extractions before each round's repair.
+Row r08r is sign-off of the r08 database with its views committed, run as
+a release run, hold at the fast corner. Run r09 is r08's build restarted
+from the third repair round of commit ``a62d210``; r09c is that round's
+extraction before its repair, r09s the full sign-off in the r09 chain and
+r09r the release run on the same build. Release 1.0 is r09.
 The placement repair of p05r is a full repair_timing; p02r, p03r and p04r used six
 passes without pin swaps, and a full repair of p04 gave -0.526 ns.
