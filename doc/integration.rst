@@ -16,11 +16,15 @@ supply pins are straps on TopMetal1, and TopMetal2 is left to the chip.
 
 Every figure in this document names the run that made it, mostly in a Run
 column of its table. Runs are those of the run table (SCE runs, section 1).
-The block is signed off by the closure run r07 (``make signoff`` from a
-fresh clone, sign-off run r07s: SIGNOFF PASS, section 11), and the views in
-``views/`` are those of run r07. The die, pins and supply straps are those
-of run r02, which later runs keep; figures of sections 2 and 4 that name
-runs r02 and r03 were not measured again on r07 unless a row says so.
+Release 1.0 of the block is the database of run r09: the closure run r08
+(``make signoff`` from a fresh clone) restarted from its third repair round.
+Sign-off of r09 ends in SIGNOFF PASS (runs r09s and r09r, section 11), and
+the views in ``views/`` are those of run r09. Two items of the block's own
+sign-off stay open: the fill's cost in timing on one lane path, and the
+kit's extra DRC rules on the r09 GDS (section 9). The die, pins and supply
+straps are those of run r02, which later runs keep; figures of sections 2
+and 4 that name runs r02 and r03 were not measured again on r09 unless a row
+says so.
 
 The outline is given in the following table.
 
@@ -32,7 +36,7 @@ core                     7.68 7.56 to 5,360.16 x 1,194.48 um         r02
 SRAM macros              8 x RM_IHPSG13_1P_512x64_c2_bm_bist         r02
 signal routing layers    Metal2 to Metal5 (Metal1 inside cells)      r02s
 supply pin layer         TopMetal1                                   r02s
-power on the workload    47.6 mW at typ_1p20V_25C                    r07s
+power on the workload    47.6 mW at typ_1p20V_25C                    r09s
 =======================  ==========================================  =====
 
 2. Pins
@@ -141,13 +145,13 @@ over its whole pin shape, at the power of the testbench workload.
 =====  ===========  ======  ================================  =====
 Net    Drop         mV      Power                             Run
 =====  ===========  ======  ================================  =====
-VDD    0.121%       1.45    47.6 mW, workload, typ_1p20V_25C  r07s
-VSS    0.127%       1.52    47.6 mW, workload, typ_1p20V_25C  r07s
+VDD    0.121%       1.45    47.6 mW, workload, typ_1p20V_25C  r09s
+VSS    0.127%       1.52    47.6 mW, workload, typ_1p20V_25C  r09s
 =====  ===========  ======  ================================  =====
 
 The limit of 2.5% (30 mV of 1.2 V on each rail) applies at the cells, so the
 block's own drop adds to the drop of the chip's grid up to the straps. With
-the figures of run r07 the chip's grid can take up to 2.37% (28.5 mV) at the
+the figures of run r09 the chip's grid can take up to 2.37% (28.5 mV) at the
 straps. The chip must feed every strap along its length, because a strap fed
 only at its ends adds the drop along it (SCE strip-centering engine:
 specification, section 4.4). The block's drop scales with its current, and
@@ -187,12 +191,12 @@ figures come from sign-off's own extraction and are the same in both modes.
 ========  ================  ===============  ================  =====
 Clock     slow_1p08V_125C   typ_1p20V_25C    fast_1p32V_m40C   Run
 ========  ================  ===============  ================  =====
-clk_pix   3.414 ns          2.241 ns         1.576 ns          r03s
-clk_host  2.269 ns          1.526 ns         1.086 ns          r03s
+clk_pix   3.601 ns          2.361 ns         1.662 ns          r09s
+clk_host  2.386 ns          1.613 ns         1.151 ns          r09s
 ========  ================  ===============  ================  =====
 
-The flow's own clock report (``make clock-report``) reads 3.488 ns and 2.294
-ns at the slow corner on the flow's extraction (run r03). The ratio of the
+The flow's own clock report (``make clock-report``) reads 3.681 ns and 2.413
+ns at the slow corner on the flow's extraction (run r09). The ratio of the
 insertion delays between the corners differs from the chip tree's in general,
 so a balance made at one corner must be checked at the others.
 
@@ -203,8 +207,8 @@ table.
 ========  ================  ===============  ================  =========  =====
 Clock     slow_1p08V_125C   typ_1p20V_25C    fast_1p32V_m40C   Limit      Run
 ========  ================  ===============  ================  =========  =====
-clk_pix   0.103 ns          0.064 ns         0.041 ns          0.5 ns     r03s
-clk_host  0.245 ns          0.175 ns         0.128 ns          0.6 ns     r03s
+clk_pix   0.141 ns          0.089 ns         0.072 ns          0.5 ns     r09s
+clk_host  0.072 ns          0.062 ns         0.054 ns          0.6 ns     r09s
 ========  ================  ===============  ================  =========  =====
 
 4.3 Port budgets
@@ -386,24 +390,25 @@ bit 9 to tell which resets were applied.
 9. Layout state of the GDS
 ==========================
 
-The fill, antenna and deck state of the GDS of the closure run r07 is given
-in the following table.
+The fill, antenna and deck state of the GDS of run r09 (release 1.0) is
+given in the following table.
 
 ===================  ===================================================  =====
 Item                 State                                                Run
 ===================  ===================================================  =====
-filler cells         ``sg13g2_fill_1`` to ``sg13g2_fill_8`` in the rows   r07
-decap cells          none, since the kit's decap cells break M1.b         r07
-density fill         Metal1 to TopMetal1 (1 to 5 um shapes) and Activ;    r07
+filler cells         ``sg13g2_fill_1`` to ``sg13g2_fill_8`` in the rows   r09
+decap cells          none, since the kit's decap cells break M1.b         r09
+density fill         Metal1 to TopMetal1 (1 to 5 um shapes) and Activ;    r09
                      none on TopMetal2 (table below)
-TopMetal2            no shapes (``make check-tm2``)                       r07
-antenna check        0 nets break an antenna rule (sign-off)              r07s
-strict antenna deck  pass: 4 gates marked, worst ratio 200.5, none over   r07
+TopMetal2            no shapes (``make check-tm2``)                       r09
+antenna check        0 nets break an antenna rule (sign-off)              r09s
+strict antenna deck  pass: 4 gates marked, worst ratio 200.5, none over   r09
                      the accepted 220, no SRAM gate
-DRC                  clean in the kit's main rules (590 rules); the       r07s
-                     extra rules and the density rules were not run
-                     (below); SRAM macros as black boxes
-LVS                  clean: 355,037 instances, 120,858 nets, 128 ports;   r07s
+DRC                  clean in the kit's main rules (590 rules); the       r09s
+                     density rules were not run, and the extra rules
+                     ran on the r07 GDS only (below); SRAM macros as
+                     black boxes
+LVS                  clean: 354,905 instances, 120,852 nets, 128 ports;   r09s
                      SRAM macros as black boxes
 ===================  ===================================================  =====
 
@@ -419,35 +424,40 @@ the following table.
 =========  ===========  ============
 Layer      Fill shapes  Fill density
 =========  ===========  ============
-Metal1     222,331      8.14%
-Metal2     368,184      21.28%
-Metal3     271,557      18.37%
-Metal4     289,250      24.22%
-Metal5     316,507      30.65%
-TopMetal1  48,303       38.02%
+Metal1     224,948      8.22%
+Metal2     384,912      21.96%
+Metal3     283,751      18.89%
+Metal4     305,974      25.36%
+Metal5     324,934      31.23%
+TopMetal1  50,525       39.76%
 TopMetal2  none         none
 =========  ===========  ============
 
 Fill is left out within 1.5 um of the wires of nets on setup paths within
 0.6 ns of failing at slow, and on the layers above and below for those
-within 0.5 ns (112,498 shapes in r07, up to 2.5% of the die on a layer).
+within 0.5 ns (52,993 shapes in r09, up to 1.2% of the die on a layer).
 With an earlier fill of the same rules, the kit's density deck passed every
 metal from Metal1 to TopMetal1 (36 to 42%), Activ (36.1%) and GatPoly
 (23.2%) on the r03 database, in the global rules and in every 800 um
-window; it was not run on the r07 GDS. The kit's extra DRC rules were not
-run on the r07 GDS either: sign-off leaves them out of the block's run, as
-a release of over 10,000 cells does, and their separate run
-(``signoff/sce_drc_extra.toml``) was stopped when the chain's sign-off ran
-out of memory beside it.
+window; it was not run on the r09 GDS. Sign-off leaves the kit's extra DRC
+rules out of the block's run, as a release of over 10,000 cells does. Their
+separate run (``signoff/sce_drc_extra.toml``, 862 rules with the main ones)
+passed on the r07 GDS with no marker (2 h 5 min), and has not run on the
+r09 GDS. Both come from the same routed database; r09's three repair
+rounds resized 423 cells, added 159 and routed 1,455 nets again, where
+r07's two rounds added 169 cells and routed 492 nets again. The chip should
+run the extra rules on its own GDS.
 
 Neither the flow's extraction nor sign-off's sees the fill. Drawn as
 grounded metal (``make fill-timing``, an upper bound, since the fill
-floats), the fill takes setup at slow in the functional mode from +0.041 to
--0.228 ns on five ``u_window_state/pick_entry`` endpoints (r07). The chip's
-own timing of the block with fill must allow for that.
+floats), the fill takes setup at slow in the functional mode from +0.010 to
+-0.057 ns on one endpoint, ``gen_lane[0] sin_x_part[64]`` (r09); every other
+endpoint keeps at least +0.073 ns with fill. The fill may thus cost that
+lane path up to 0.068 ns at slow, and the chip's own timing of the block
+with fill must allow for that.
 
 The strict antenna deck (the kit's deck that does not count a driver that
-only a higher metal joins) passes on the r07 GDS. The chip's antenna check
+only a higher metal joins) passes on the r09 GDS. The chip's antenna check
 cannot see the gates behind the block's input pins, because OpenROAD's LEF
 abstract gives its pins no antenna areas. The chip should therefore place a
 diode on each net into the block or check its own GDS with the strict
@@ -471,16 +481,16 @@ netlist           gate-level Verilog of the final database
 SPEF              parasitics extracted from the final database
 ================  ======================================================
 
-The views in views/ are those of the closure run r07 (flow commit
-``81c51f7``). The checks of the views are given in the following table.
+The views in views/ are those of run r09, release 1.0 (flow commit
+``a62d210``). The checks of the views are given in the following table.
 
 ==========================  ===============================================  ===================================
 Check                       Comparison                                       State
 ==========================  ===============================================  ===================================
-rebuilt (sign-off)          committed views against views built afresh,      r07s: pass, 9 of 9 items
+rebuilt (sign-off)          committed views against views built afresh,      r09r: pass, 9 of 9 items
                             Liberty figures within 1%
-pin check (own)             LEF pins against the pin-order file              r07: pass, 126 signal pins
-hand-off SDC (own)          hand-off SDC against the project's SDC, worst    r07: pass (``make views-compare``)
+pin check (own)             LEF pins against the pin-order file              r09: pass, 126 signal pins
+hand-off SDC (own)          hand-off SDC against the project's SDC, worst    r09: pass (``make views-compare``)
                             slack and 15 ports, each mode and corner
 ==========================  ===============================================  ===================================
 
@@ -496,18 +506,18 @@ values that a chip's derate does not reach. Their resets are optimistic in
 any case: the reset bound (``set_max_delay -ignore_clock_latency``) leaves
 out the clock latency that the model's reset checks fold in. The margin that
 a chip must add when it times the models, the largest model-minus-flat slack
-of the r07 database (``scripts/views_margin.py`` on ``build/views/compare.txt``),
+of the r09 database (``scripts/views_margin.py`` on ``build/views/compare.txt``),
 is given in the following table in ns. Positive figures are optimism of the
 model.
 
 ===============================  ===========  ===========  ===========
 Ports, check                     slow         typical      fast
 ===============================  ===========  ===========  ===========
-inputs (pix, host, scan), setup  0.269        0.167        0.107
+inputs (pix, host, scan), setup  0.270        0.167        0.107
 inputs, hold                     0.219        0.142        0.101
-outputs (host, scan), either     0.001        0.001        0.001
-``rst_pix_n``, ``rst_host_n``,   2.393 func,  1.597 func,  1.155 func,
-recovery (model's setup arc)     3.752 shift  2.460 shift  1.729 shift
+outputs (host, scan), either     0.001        0.001        0.000
+``rst_pix_n``, ``rst_host_n``,   2.392 func,  1.597 func,  1.155 func,
+recovery (model's setup arc)     3.752 shift  2.459 shift  1.729 shift
 ===============================  ===========  ===========  ===========
 
 The same figures hold in both modes for the data ports. A chip that times
@@ -516,24 +526,25 @@ inputs by these margins, or time the block flat from ``sce.v`` and the SPEF
 files. The resets must be timed flat, or with the block's internal clock
 insertion (up to 3.75 ns at slow) added to their requirement. The models
 have no removal arc on the resets; sign-off times removal in the flat
-netlist (+0.341 ns at fast in r07s).
+netlist (+0.340 ns at fast in r09s).
 
 11. Sign-off state
 ==================
 
-The full sign-off of the closure run r07 (run r07s, ``signoff run
---record`` on the r07 build with its views committed) ends in SIGNOFF PASS:
-30 checks passed, and frozen, levels, faults and record were not
-applicable. The release run on the same build (run r07r, ``signoff run
---release``, commit ``5ca9995``) ended in SIGNOFF PASS with the same
-figures. The figures are given in the following table.
+Release 1.0 is the database of run r09. Its full sign-off in the r09 chain
+(run r09s, ``signoff run --record`` with the r09 views committed, commit
+``e00369f``) ends in SIGNOFF PASS: 29 checks passed; lock (its checkout lay
+apart from the locked limits), frozen, levels, faults and record were not
+applicable. The release run on the same build (run r09r, ``signoff run
+--release``, commit ``c1529fa``) ended in SIGNOFF PASS (31 checks passed) with the same figures. The figures
+are given in the following table.
 
 ======================================  ==============================================
-Figure                                  r07s
+Figure                                  r09s
 ======================================  ==============================================
-setup WNS at slow, func / shift         +0.041 / +17.585 ns, TNS 0 in both modes
-setup WNS, func, typical / fast         +3.240 / +4.002 ns
-hold WNS, fast / typical / slow         +0.017 / +0.087 / +0.135 ns (both modes)
+setup WNS at slow, func / shift         +0.010 / +17.585 ns, TNS 0 in both modes
+setup WNS, func, typical / fast         +3.209 / +4.015 ns
+hold WNS, fast / typical / slow         +0.017 / +0.085 / +0.140 ns (both modes)
 slew, capacitance, fanout               no miss at any corner
 clock-pin slew at typical               121.1 ps (limit 150)
 IR drop                                 0.127% (VSS), 0.121% (VDD)
@@ -541,6 +552,7 @@ DRC / LVS                               clean (main rules) / clean
 ======================================  ==============================================
 
 Items that sign-off of the block does not judge, and which the chip must
-therefore take up, are the kit's density rules and extra DRC rules on the
-r07 GDS (section 9), the fill's coupling in timing (section 9) and the
-margins of the timing models (section 10.1).
+therefore take up, are the kit's density rules, the extra DRC rules on the
+r09 GDS (section 9), the fill's coupling in timing, up to 0.068 ns on one
+lane path at slow (section 9), and the margins of the timing models
+(section 10.1).

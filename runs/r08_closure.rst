@@ -354,6 +354,12 @@ and the fill-timing bound (section 5) and the extra DRC rules on this GDS
 reference 81,368 cells (20,721 flops) and -1.036 ns at ss_100C_1v60 (the
 figures of run k03), and ``make crosskit`` passed: 484 words identical in
 value, clk_pix cycle and clk_host cycle.
+On the same build, ``make views-compare`` passed (the hand-off SDC against
+the project's in each mode and corner), and the models' optimism with 5%
+derates (``scripts/views_margin.py``) is that of r07 within 1 ps: inputs
+0.270 / 0.167 / 0.107 ns setup and 0.219 / 0.142 / 0.101 ns hold at slow /
+typical / fast, outputs 0.001 ns, resets 2.392 (func) to 3.752 (shift) ns
+at slow (doc/integration.rst, section 10.1).
 
 8. Extra DRC rules
 ==================

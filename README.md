@@ -9,80 +9,89 @@ packet per nozzle on a 32-bit host link. This repository holds the RTL, its
 testbench and reference model, the constraints and the physical flow for IHP
 SG13G2, and the sign-off configuration.
 
-![Routed layout, run r07](runs/r07_final.png)
+![Routed layout, run r09](runs/r09_final.png)
 
-The picture shows the routed block of the closure run r07: the two SRAM
-rows (pins facing the central channel), the logic packed along the
-channel, and the TopMetal1 supply straps. The placement by unit is in
-runs/r07_units.png.
+The picture shows the routed block of run r09, the database of release
+1.0: the two SRAM rows (pins facing the central channel), the logic packed
+along the channel, and the TopMetal1 supply straps. The placement by unit
+is in runs/r09_units.png.
 
 ## Status
 
-**Signed off by `signoff`: SIGNOFF PASS.** The closure run r07
-(runs/r07_closure.rst) built the block with `make signoff` from a fresh
-clone of commit `81c51f7` with an empty build/, on 12 threads. Its full
-sign-off on that build with the run's views committed, `signoff run
---record` at commit `5e4ba6b` (run r07s), ended in `SIGNOFF PASS sce: 30
-passed`. The release run on the same build at commit `5ca9995` (run r07r,
-`signoff run --release`, which compares the figures with that record)
+**Release 1.0, commit `c1529fa`: SIGNOFF PASS by `signoff`, with two
+items of the block's own sign-off open.** The block is therefore not signed
+off in full: the own fill-timing check fails after three attempts, and the
+kit's extra DRC rules have not run on the release GDS (below).
+
+The closure run r08 (runs/r08_closure.rst) built the block with `make
+signoff` from a fresh clone of commit `8886ec3` with an empty build/, on 12
+threads; its sign-off failed on one setup endpoint (-0.066 ns). A third
+repair round (commit `a62d210`) was then run on r08's build from that stage
+(run r09). The r09 chain's sign-off with its views committed, `signoff run
+--record` at commit `e00369f` (run r09s), ended in `SIGNOFF PASS sce: 29
+passed`, and the release run on the same build at commit `c1529fa` (run
+r09r, `signoff run --release`, which compares the figures with that record)
 ended in `SIGNOFF PASS sce: 31 passed`.
 
-Release 1.0 is not yet declared. The own fill-timing check fails on the
-r07 database, the SRAM check's self-test failed in the chain (fixed after,
-below), and the kit's extra DRC rules have not yet run on its GDS.
-
 The figures below come from the runs named in the table (runs/runs.rst,
-runs/r07_closure.rst); they are those of commit `5e4ba6b` and its build.
+runs/r08_closure.rst); they are those of commit `c1529fa` and the r09
+build.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup WNS / TNS at slow, functional / shift mode | >= 0 | +0.041 / +17.585 ns, TNS 0 | r07s |
-| setup at typical / fast, functional mode | >= 0 | +3.240 / +4.002 ns | r07s |
-| hold, fast / typical / slow, both modes | >= 0 | +0.017 / +0.087 / +0.135 ns | r07s |
-| slew, capacitance, fanout | Liberty and SDC limits | no miss at any corner | r07s |
-| clock-pin slew | <= 150 ps | 121.1 ps | r07s |
-| clocks check (insertion, skew, port skew) | signoff's limits | 16 of 16 pass; clk_pix 3.601 ns, clk_host 2.387 ns at slow; spread 0.465 ns; port skew 0.262 ns | r07s |
-| IR drop | <= 2.5% | 0.127% (VSS), 0.121% (VDD) at 47.6 mW | r07s |
-| DRC, LVS | clean | clean (590 main rules), clean (128 ports) | r07s |
-| equivalence, gate-level runs, crossings, structure, grid, power | pass | pass (gate-level 24 of 24) | r07s |
-| die | <= 6,452,400 um2 | 5,367.84 x 1,202.04 um (6.452 mm2); utilisation 59.94% | r07s |
-| window_cycles (first read to result) | <= 3,600 | 3,454 | r07s |
-| pass_tail_cycles (last beat to last result word) | <= 7,500 | 6,686 | r07s |
-| testbench runs on the RTL | all pass | 12 of 12 (16 of 16 items) | r07s |
-| line and branch coverage | >= 90% | 97.83%, 96.64% | r07s |
-| mutants caught | 85% of 30, 70% of 20 | 96.7%, 95% | r07s |
-| synthesized cells (buffers and ties aside) | planned 32,000; ceiling 96,000 | 91,413 (20,721 flops) | r07 |
-| global route overflow, router violations | 0 | 0 (Metal2 52.1%, Metal3 49.1%), 0 | r07 |
-| hand-off views rebuilt | equal | 9 of 9 | r07s |
-| SRAM pins: A_DOUT load, input slew, cells beside the pins | 55 fF, 0.45 ns, 60 um | 25.6 fF, 0.160 ns, every driver and diode within 31.2 um | r07 (`make sram-check`) |
-| strict antenna deck | ratio <= 220 | pass, worst 200.5, 4 gates marked, no SRAM gate | r07 (`make antenna-strict`) |
-| TopMetal2 shapes | none | none | r07 (`make check-tm2`) |
-| scan shift through every chain | all bits | 8 of 8 chains | r07 (`make scan-shift`) |
-| setup with the fill drawn as grounded metal (upper bound) | >= 0 | **-0.228 ns**, TNS -0.680 ns, 5 endpoints (+0.041 ns without fill) | r07 (`make fill-timing`) |
-| cross-kit result words, workload | identical | 484 of 484 identical in value and cycle | r07 (`make crosskit`) |
-| sky130 reference: cells, setup at ss_100C_1v60 (synthesized netlist) | ceiling 64,000 | 81,368 (20,721 flops), -1.036 ns | k03 |
+| setup WNS / TNS at slow, functional / shift mode | >= 0 | +0.010 / +17.585 ns, TNS 0 | r09r |
+| setup at typical / fast, functional mode | >= 0 | +3.209 / +4.015 ns | r09r |
+| hold, fast / typical / slow, both modes | >= 0 | +0.017 / +0.085 / +0.140 ns | r09r |
+| slew, capacitance, fanout | Liberty and SDC limits | no miss at any corner | r09r |
+| clock-pin slew | <= 150 ps | 121.1 ps | r09r |
+| clocks check (insertion, skew, port skew) | signoff's limits | 16 of 16 pass; clk_pix 3.601 ns, clk_host 2.386 ns at slow; spread 0.465 ns; port skew 0.263 ns | r09r |
+| IR drop | <= 2.5% | 0.127% (VSS), 0.121% (VDD) at 47.6 mW | r09r |
+| DRC, LVS | clean | clean (590 main rules), clean (128 ports) | r09r |
+| equivalence, gate-level runs, crossings, structure, grid, power | pass | pass (gate-level 24 of 24) | r09r |
+| die | <= 6,452,400 um2 | 5,367.84 x 1,202.04 um (6.452 mm2); utilisation 59.97% | r09r |
+| window_cycles (first read to result) | <= 3,600 | 3,454 | r09r |
+| pass_tail_cycles (last beat to last result word) | <= 7,500 | 6,686 | r09r |
+| testbench runs on the RTL | all pass | 12 of 12 (16 of 16 items) | r09r |
+| line and branch coverage | >= 90% | 97.83%, 96.64% | r09r |
+| mutants caught | 85% of 30, 70% of 20 | 96.7%, 95% | r09r |
+| synthesized cells (buffers and ties aside) | planned 32,000; ceiling 96,000 | 91,413 (20,721 flops) | r08 |
+| global route overflow, router violations | 0 | 0, 0 | r08, r09 |
+| hand-off views rebuilt | equal | 9 of 9 | r09r |
+| SRAM pins: A_DOUT load, input slew, cells beside the pins | 55 fF, 0.45 ns, 60 um | 25.6 fF, 0.160 ns, every driver and diode within 31.2 um; self-test fails as it must | r09 (`make sram-check`) |
+| strict antenna deck | ratio <= 220 | pass, worst 200.5, 4 gates marked, no SRAM gate | r09 (`make antenna-strict`) |
+| TopMetal2 shapes | none | none | r09 (`make check-tm2`) |
+| scan shift through every chain | all bits | 8 of 8 chains | r09 (`make scan-shift`) |
+| setup with the fill drawn as grounded metal (upper bound) | >= 0 | **-0.057 ns**, TNS -0.057 ns, 1 endpoint (+0.010 ns without fill) | r09 (`make fill-timing`) |
+| kit's extra DRC rules | clean | clean on the r07 GDS (862 rules); **not run on the r09 GDS** | r07 (`signoff/sce_drc_extra.toml`) |
+| cross-kit result words, workload | identical | 484 of 484 identical in value and cycle (also at `c1529fa`) | r09 (`make crosskit`) |
+| sky130 reference: cells, setup at ss_100C_1v60 (synthesized netlist) | ceiling 64,000 | 81,368 (20,721 flops), -1.036 ns | k03; same at `c1529fa` |
 
 Open:
 
-- Fill in timing (own check, `make fill-timing`, fails): neither the flow's
-  nor sign-off's extraction sees the metal fill. Drawn as grounded metal,
-  the fill takes setup at slow from +0.041 to -0.228 ns on five
-  `u_window_state/pick_entry` endpoints, although the fill was cleared on
-  three layers beside their nets. The path runs through fanout buffers with
-  0.45 to 0.71 ns of slew, which turn small load changes into 15 to 39 ps
-  each; a keepout of 3 um instead of 1.5 um moved the bound only to -0.206
-  ns (trial f03). Second attempt of three (signoff/pending, own row); the
-  third is to give such nets a tighter slew target in the repair.
-- The SRAM check's self-test failed in the r07 chain: it moved a pin driver
-  that the flow places FIRM since commit `00547f9` (ODB-0359). It now
-  releases the driver first and passes on the r07 database (after the
-  release run; see runs/r07_closure.rst, section 6). That change is in
-  flow/, so views built at a later commit name that commit in their
-  headers, and the next closure run commits its own views.
-- The kit's extra DRC rules (`signoff/sce_drc_extra.toml`) have not run on
-  the r07 GDS: sign-off leaves them out, as a release of over 10,000 cells
-  does, and their separate run was stopped when the chain's own sign-off run
-  ran out of memory beside it (runs/r07_closure.rst, section 4).
+- Fill in timing (own check, `make fill-timing`, fails after three
+  attempts): neither the flow's nor sign-off's extraction sees the metal
+  fill. Drawn as grounded metal, the fill takes setup at slow from +0.010
+  to -0.057 ns on one endpoint, `gen_lane[0] sin_x_part[64]`. Its path
+  ends in an `a22oi_1`, which has no larger size in the library, driving
+  56 fF at 0.75 ns of slew into a buffer 292 um away, so a few fF of fill
+  cost 0.07 ns there. The attempts: keepout on the wire's layer (r06,
+  -0.273 ns), keepout on three layers by driver slack with a repair margin
+  (r07, -0.228 ns), slow drivers near failing made larger with a third
+  repair round (r09, -0.057 ns). The next step is a buffer beside that
+  driver by a scripted ECO. doc/integration.rst, section 9, gives the
+  chip the figure: the block's own fill may cost that lane path up to
+  0.068 ns at slow.
+- The kit's extra DRC rules (`signoff/sce_drc_extra.toml`, about two hours
+  alone on the machine) passed on the r07 GDS (862 rules, 0 markers) and
+  have not run on the r09 GDS, whose repair rounds differ from r07's.
+- The routed repair's estimate of its own changes was optimistic by about
+  0.1 ns on the lane path: +0.073 ns after r08's round 2 where sign-off
+  read -0.066 ns, and +0.109 ns after r09's round 3 where it read +0.010
+  ns. Each round's changes are timed only by the next round's extraction,
+  and sign-off judges the last.
+- Sign-off's `lock` check was not applicable in the r09 chain's own run
+  (its checkout lay in a folder without the locked limits beside it); the
+  release run r09r compared the lock (2 of 2).
 - The kit's density rules are left to the chip (TM2.c asks TopMetal2, which
   belongs to the chip); the block's fill density per layer is in
   doc/integration.rst, section 9.
@@ -141,7 +150,7 @@ ask for TopMetal2, which belongs to the chip) and its extra DRC rules (as a
 release of over 10,000 cells does); both are set in signoff/sce.toml with
 the reasons. `signoff run signoff/sce_drc_extra.toml --only drc --out
 build/signoff/sce_drc_extra` runs the extra rules alone on the same GDS
-(about two hours).
+(about two hours on 3 jobs, and about 21 GB of memory; run r07).
 
 Other targets: `make sky130` (the sky130 reference synthesis and its timing),
 `make views-compare` (Liberty models against flat timing; `python3
