@@ -277,6 +277,99 @@ proc strengthen_slow_drivers {drivers} {
     puts "ECO slow drivers made larger: [llength $drivers]"
 }
 
+# Drivers of the same kind that have no larger size (a22oi_1, a221oi_1 and
+# o21ai_1 come in one size only) get a buffer beside their output instead,
+# where it helps. On run r09 the last miss with grounded fill (gen_lane[0]
+# sin_x_part[64], -0.057 ns) ended in an a22oi_1 that drove 56 fF at 0.78 ns
+# of slew into a buf_8 292 um away, and the repair's own rebuffering failed
+# there (RSZ-0075). Trial e02 on the r09 database: a buf_4 beside it took the
+# path to +0.48 ns (placement estimate of the two nets). Only drivers that
+# slew over 0.6 ns are tried, and a buffer stays only where the worst slack
+# through the driver improves by 20 ps or more; otherwise the driver is
+# joined to its net again and the buffer removed.
+proc unsized_slow_drivers {block slack_limit slew_limit} {
+    set drivers {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[$inst getPlacementStatus] ne "PLACED" || [$inst isDoNotTouch]} {
+                continue
+            }
+            if {[larger_master [[$inst getMaster] getName]] ne "NULL"} {
+                continue
+            }
+            set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            set slack [get_property $pin slack_max]
+            if {![string is double -strict $slack] || $slack >= $slack_limit} {
+                continue
+            }
+            set slew [get_property $pin slew_max]
+            if {![string is double -strict $slew] || $slew <= $slew_limit} {
+                continue
+            }
+            lappend drivers [list $iterm $pin $slack]
+        }
+    }
+    return $drivers
+}
+
+proc buffer_slow_drivers {block drivers gain} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set kept 0
+    set undone 0
+    set refused 0
+    foreach driver $drivers {
+        lassign $driver iterm pin before
+        set net [$iterm getNet]
+        set name [$net getName]
+        lassign [$iterm getAvgXY] found x y
+        set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        if {[$net isDoNotTouch]} {
+            puts "ECO slow driver [[$iterm getInst] getName]: net $name is dont_touch, not buffered"
+            incr refused
+            continue
+        }
+        if {[catch {insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -location $location \
+                        -buffer_name eco_slow_buf -net_name eco_slow_net} message]} {
+            puts "ECO slow driver [[$iterm getInst] getName]: insert_buffer refused: $message"
+            incr refused
+            continue
+        }
+        # The driver now drives the new net alone with the buffer's input
+        set inner [$iterm getNet]
+        set buffer ""
+        foreach other [$inner getITerms] {
+            if {$other ne $iterm} {
+                set buffer [$other getInst]
+            }
+        }
+        if {$buffer eq "" || [$inner getName] eq $name} {
+            error "eco: insert_buffer left [$iterm getInst] on its net $name"
+        }
+        set after [get_property $pin slack_max]
+        if {[string is double -strict $after] && $after >= $before + $gain} {
+            puts [format "ECO slow driver buffered %-44s %s %.3f -> %.3f ns" \
+                [[$iterm getInst] getName] [$buffer getName] $before $after]
+            incr kept
+            continue
+        }
+        # Undone: the driver goes back to its net, the buffer and its input
+        # net go away
+        $iterm disconnect
+        odb::dbInst_destroy $buffer
+        $iterm connect $net
+        odb::dbNet_destroy $inner
+        incr undone
+    }
+    puts "ECO slow drivers without a larger size: [llength $drivers] tried, $kept buffered, $undone undone, $refused refused"
+}
+
 # -----------------------------------------------------------------------------
 # Repair round
 # -----------------------------------------------------------------------------
@@ -311,6 +404,7 @@ proc repair_round {block round} {
     repair_design -slew_margin 20 -cap_margin 20
     if {$::sizing} {
         strengthen_slow_drivers [slow_drivers $block 0.6 0.35]
+        buffer_slow_drivers $block [unsized_slow_drivers $block 0.6 0.6] 0.02
     }
     repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
     with_sram_pin_nets_released {

@@ -144,7 +144,9 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
 # round 2). A third round therefore repairs what the extraction of the second
 # round's wires shows, without the slow-driver sizing, so that the last
 # changes are the repair's own few; it says in its log when it finds nothing
-# to do.
+# to do. The first two rounds also put a buffer beside slow drivers that
+# have no larger size (flow/eco.tcl, buffer_slow_drivers), the a22oi_1 of
+# that path among them; the third round does not.
 FLOW_SRAM_TYP    = $(FLOW_WORK)/lib/$(FLOW_SRAM)_typ_1p20V_25C.lib
 FLOW_ECO_CORNERS = CORNERS="slow typ fast" \
                    TYP_LIB_FILES="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(FLOW_SRAM_TYP)"
