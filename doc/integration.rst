@@ -20,8 +20,10 @@ Release 1.0 of the block is the database of run r09: the closure run r08
 (``make signoff`` from a fresh clone) restarted from its third repair round.
 Sign-off of r09 ends in SIGNOFF PASS (runs r09s and r09r, section 11), and
 the views in ``views/`` are those of run r09. Two items of the block's own
-sign-off stay open: the fill's cost in timing on one lane path, and the
-kit's extra DRC rules on the r09 GDS (section 9). The die, pins and supply
+sign-off stayed open at the release: the fill's cost in timing on one
+lane path, and the kit's extra DRC rules on the r09 GDS. The extra rules
+have since passed on the r09 GDS (section 9); the fill's cost stays open.
+The die, pins and supply
 straps are those of run r02, which later runs keep; figures of sections 2
 and 4 that name runs r02 and r03 were not measured again on r09 unless a row
 says so.
@@ -405,8 +407,8 @@ antenna check        0 nets break an antenna rule (sign-off)              r09s
 strict antenna deck  pass: 4 gates marked, worst ratio 200.5, none over   r09
                      the accepted 220, no SRAM gate
 DRC                  clean in the kit's main rules (590 rules); the       r09s
-                     density rules were not run, and the extra rules
-                     ran on the r07 GDS only (below); SRAM macros as
+                     density rules were not run; the extra rules
+                     passed in a separate run (below); SRAM macros as
                      black boxes
 LVS                  clean: 354,905 instances, 120,852 nets, 128 ports;   r09s
                      SRAM macros as black boxes
@@ -442,11 +444,9 @@ metal from Metal1 to TopMetal1 (36 to 42%), Activ (36.1%) and GatPoly
 window; it was not run on the r09 GDS. Sign-off leaves the kit's extra DRC
 rules out of the block's run, as a release of over 10,000 cells does. Their
 separate run (``signoff/sce_drc_extra.toml``, 862 rules with the main ones)
-passed on the r07 GDS with no marker (2 h 5 min), and has not run on the
-r09 GDS. Both come from the same routed database; r09's three repair
-rounds resized 423 cells, added 159 and routed 1,455 nets again, where
-r07's two rounds added 169 cells and routed 492 nets again. The chip should
-run the extra rules on its own GDS.
+passed on the r07 GDS with no marker (2 h 5 min), and later on the r09
+GDS, the release GDS (sha256 7ddabcc8...ee16c9b7): 862 rules, no marker,
+2 h 22 min on 3 cores. The chip should run the extra rules on its own GDS.
 
 Neither the flow's extraction nor sign-off's sees the fill. Drawn as
 grounded metal (``make fill-timing``, an upper bound, since the fill
@@ -552,7 +552,7 @@ DRC / LVS                               clean (main rules) / clean
 ======================================  ==============================================
 
 Items that sign-off of the block does not judge, and which the chip must
-therefore take up, are the kit's density rules, the extra DRC rules on the
-r09 GDS (section 9), the fill's coupling in timing, up to 0.068 ns on one
+therefore take up, are the kit's density rules, the extra DRC rules on
+the chip's GDS (section 9), the fill's coupling in timing, up to 0.068 ns on one
 lane path at slow (section 9), and the margins of the timing models
 (section 10.1).

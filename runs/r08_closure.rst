@@ -376,6 +376,12 @@ repair rounds resized 423 cells, added 159 and routed 1,455 nets again,
 where r07's added 169 cells and routed 492 nets again. The own pending row
 ``own:drc_extra`` stays, now for the r09 GDS.
 
+Added after the release record: the extra rules then ran on the r09 GDS
+(sha256 ``7ddabcc8...ee16c9b7``, checkout at ``c1529fa``), from 02:38 to
+05:01 on the next day, on 3 cores beside the layout stages of run r10. They
+passed: 862 rules, 0 markers, 8,514 s, the longest deck 2 h 15 min
+(``r09_drc_extra.txt``). The row ``own:drc_extra`` is removed.
+
 9. Pending rows
 ===============
 
@@ -390,8 +396,8 @@ where r07's added 169 cells and routed 492 nets again. The own pending row
 10. Not run
 ===========
 
-- The kit's extra DRC rules on the r09 GDS (section 8) and the kit's
-  density rules on any GDS of r08 or r09 (they judge a whole chip).
+- The kit's density rules on any GDS of r08 or r09 (they judge a whole
+  chip). The extra DRC rules on the r09 GDS ran later (section 8).
 - The r08 chain's own sign-off run, stopped by hand (section 2); r08r ran
   in its place.
 - The views were not used in a chip-level run.

@@ -77,6 +77,8 @@ r08r  37a10c2  sign-off release   -0.066  -0.066  +0.015  0         0     6.45 (
 r09c  a62d210  repair, round 3    -0.066  -0.066  +0.015  .         0     6.45 (die)  91,413
 r09s  e00369f  sign-off (full)    +0.010  0       +0.017  0         0     6.45 (die)  91,413
 r09r  c1529fa  sign-off release   +0.010  0       +0.017  0         0     6.45 (die)  91,413
+e02   2329e79  no-size buffers    +0.073  0       .       .         .     6.45 (die)  91,413
+e02r  2329e79  repair, round 1    +0.106  0       +0.030  .         .     6.45 (die)  91,413
 ====  =======  =================  ======  ======  ======  ========  ====  ==========  ======
 
 2. Records
@@ -144,5 +146,14 @@ a release run, hold at the fast corner. Run r09 is r08's build restarted
 from the third repair round of commit ``a62d210``; r09c is that round's
 extraction before its repair, r09s the full sign-off in the r09 chain and
 r09r the release run on the same build. Release 1.0 is r09.
+Row e02 is the buffering of the fourth fill-timing attempt (a buf_4 beside
+slow drivers that have no larger size, ``e02_unsized_drivers.tcl``) tried
+in a timing session on the r09 final database with its own parasitics (82
+drivers tried, 81 buffered, no placement or routing), slack with grounded
+fill; without fill it gave +0.085 ns. Row e02r is repair round 1 of commit
+``2329e79`` on the routed r07 database (12 threads, 38 of 39 drivers
+buffered, 352 made larger), the repair's own estimate; it was stopped by
+hand in detailed routing, once its incremental global route had ended, to
+give the cores to the closure run.
 The placement repair of p05r is a full repair_timing; p02r, p03r and p04r used six
 passes without pin swaps, and a full repair of p04 gave -0.526 ns.

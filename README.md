@@ -19,9 +19,10 @@ is in runs/r09_units.png.
 ## Status
 
 **Release 1.0, commit `c1529fa`: SIGNOFF PASS by `signoff`, with two
-items of the block's own sign-off open.** The block is therefore not signed
-off in full: the own fill-timing check fails after three attempts, and the
-kit's extra DRC rules have not run on the release GDS (below).
+items of the block's own sign-off open at the release.** The block is
+therefore not signed off in full: the own fill-timing check fails after
+three attempts (below). The other item, the kit's extra DRC rules on the
+release GDS, has since passed (862 rules, 0 markers; runs/r09_drc_extra.txt).
 
 The closure run r08 (runs/r08_closure.rst) built the block with `make
 signoff` from a fresh clone of commit `8886ec3` with an empty build/, on 12
@@ -62,7 +63,7 @@ build.
 | TopMetal2 shapes | none | none | r09 (`make check-tm2`) |
 | scan shift through every chain | all bits | 8 of 8 chains | r09 (`make scan-shift`) |
 | setup with the fill drawn as grounded metal (upper bound) | >= 0 | **-0.057 ns**, TNS -0.057 ns, 1 endpoint (+0.010 ns without fill) | r09 (`make fill-timing`) |
-| kit's extra DRC rules | clean | clean on the r07 GDS (862 rules); **not run on the r09 GDS** | r07 (`signoff/sce_drc_extra.toml`) |
+| kit's extra DRC rules | clean | clean on the r09 GDS (862 rules, 0 markers, 2 h 22 min) | r09 (`signoff/sce_drc_extra.toml`, after the release) |
 | cross-kit result words, workload | identical | 484 of 484 identical in value and cycle (also at `c1529fa`) | r09 (`make crosskit`) |
 | sky130 reference: cells, setup at ss_100C_1v60 (synthesized netlist) | ceiling 64,000 | 81,368 (20,721 flops), -1.036 ns | k03; same at `c1529fa` |
 
@@ -81,9 +82,6 @@ Open:
   driver by a scripted ECO. doc/integration.rst, section 9, gives the
   chip the figure: the block's own fill may cost that lane path up to
   0.068 ns at slow.
-- The kit's extra DRC rules (`signoff/sce_drc_extra.toml`, about two hours
-  alone on the machine) passed on the r07 GDS (862 rules, 0 markers) and
-  have not run on the r09 GDS, whose repair rounds differ from r07's.
 - The routed repair's estimate of its own changes was optimistic by about
   0.1 ns on the lane path: +0.073 ns after r08's round 2 where sign-off
   read -0.066 ns, and +0.109 ns after r09's round 3 where it read +0.010
