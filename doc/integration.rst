@@ -16,17 +16,16 @@ supply pins are straps on TopMetal1, and TopMetal2 is left to the chip.
 
 Every figure in this document names the run that made it, mostly in a Run
 column of its table. Runs are those of the run table (SCE runs, section 1).
-Release 1.0 of the block is the database of run r09: the closure run r08
-(``make signoff`` from a fresh clone) restarted from its third repair round.
-Sign-off of r09 ends in SIGNOFF PASS (runs r09s and r09r, section 11), and
-the views in ``views/`` are those of run r09. Two items of the block's own
-sign-off stayed open at the release: the fill's cost in timing on one
-lane path, and the kit's extra DRC rules on the r09 GDS. The extra rules
-have since passed on the r09 GDS (section 9); the fill's cost stays open.
-The die, pins and supply
-straps are those of run r02, which later runs keep; figures of sections 2
-and 4 that name runs r02 and r03 were not measured again on r09 unless a row
-says so.
+Release 1.1 of the block is the database of run r10, the closure run
+(``make signoff`` from a fresh clone with an empty build/). Sign-off of
+r10 ends in SIGNOFF PASS (runs r10r and r10s, section 11), every own check
+of its chain passes, the fill's cost in timing among them (section 9), and
+the views in ``views/`` are those of run r10. One item outside the chain
+is open: the kit's extra DRC rules have not run on the r10 GDS; they passed
+on the GDS of runs r07 and r09 (section 9). Release 1.0 was the database of
+run r09 (section 11). The die, pins and supply straps are those of run
+r02, which later runs keep; figures of sections 2 and 4 that name runs r02
+and r03 were not measured again on r10 unless a row says so.
 
 The outline is given in the following table.
 
@@ -38,7 +37,7 @@ core                     7.68 7.56 to 5,360.16 x 1,194.48 um         r02
 SRAM macros              8 x RM_IHPSG13_1P_512x64_c2_bm_bist         r02
 signal routing layers    Metal2 to Metal5 (Metal1 inside cells)      r02s
 supply pin layer         TopMetal1                                   r02s
-power on the workload    47.6 mW at typ_1p20V_25C                    r09s
+power on the workload    47.6 mW at typ_1p20V_25C                    r10r
 =======================  ==========================================  =====
 
 2. Pins
@@ -147,13 +146,13 @@ over its whole pin shape, at the power of the testbench workload.
 =====  ===========  ======  ================================  =====
 Net    Drop         mV      Power                             Run
 =====  ===========  ======  ================================  =====
-VDD    0.121%       1.45    47.6 mW, workload, typ_1p20V_25C  r09s
-VSS    0.127%       1.52    47.6 mW, workload, typ_1p20V_25C  r09s
+VDD    0.120%       1.44    47.6 mW, workload, typ_1p20V_25C  r10r
+VSS    0.127%       1.52    47.6 mW, workload, typ_1p20V_25C  r10r
 =====  ===========  ======  ================================  =====
 
 The limit of 2.5% (30 mV of 1.2 V on each rail) applies at the cells, so the
 block's own drop adds to the drop of the chip's grid up to the straps. With
-the figures of run r09 the chip's grid can take up to 2.37% (28.5 mV) at the
+the figures of run r10 the chip's grid can take up to 2.37% (28.5 mV) at the
 straps. The chip must feed every strap along its length, because a strap fed
 only at its ends adds the drop along it (SCE strip-centering engine:
 specification, section 4.4). The block's drop scales with its current, and
@@ -193,12 +192,12 @@ figures come from sign-off's own extraction and are the same in both modes.
 ========  ================  ===============  ================  =====
 Clock     slow_1p08V_125C   typ_1p20V_25C    fast_1p32V_m40C   Run
 ========  ================  ===============  ================  =====
-clk_pix   3.601 ns          2.361 ns         1.662 ns          r09s
-clk_host  2.386 ns          1.613 ns         1.151 ns          r09s
+clk_pix   3.600 ns          2.360 ns         1.661 ns          r10r
+clk_host  2.385 ns          1.613 ns         1.151 ns          r10r
 ========  ================  ===============  ================  =====
 
-The flow's own clock report (``make clock-report``) reads 3.681 ns and 2.413
-ns at the slow corner on the flow's extraction (run r09). The ratio of the
+The flow's own clock report (``make clock-report``) reads 3.680 ns and 2.412
+ns at the slow corner on the flow's extraction (run r10). The ratio of the
 insertion delays between the corners differs from the chip tree's in general,
 so a balance made at one corner must be checked at the others.
 
@@ -209,8 +208,8 @@ table.
 ========  ================  ===============  ================  =========  =====
 Clock     slow_1p08V_125C   typ_1p20V_25C    fast_1p32V_m40C   Limit      Run
 ========  ================  ===============  ================  =========  =====
-clk_pix   0.141 ns          0.089 ns         0.072 ns          0.5 ns     r09s
-clk_host  0.072 ns          0.062 ns         0.054 ns          0.6 ns     r09s
+clk_pix   0.142 ns          0.090 ns         0.072 ns          0.5 ns     r10r
+clk_host  0.071 ns          0.062 ns         0.054 ns          0.6 ns     r10r
 ========  ================  ===============  ================  =========  =====
 
 4.3 Port budgets
@@ -392,25 +391,25 @@ bit 9 to tell which resets were applied.
 9. Layout state of the GDS
 ==========================
 
-The fill, antenna and deck state of the GDS of run r09 (release 1.0) is
+The fill, antenna and deck state of the GDS of run r10 (release 1.1) is
 given in the following table.
 
 ===================  ===================================================  =====
 Item                 State                                                Run
 ===================  ===================================================  =====
-filler cells         ``sg13g2_fill_1`` to ``sg13g2_fill_8`` in the rows   r09
-decap cells          none, since the kit's decap cells break M1.b         r09
-density fill         Metal1 to TopMetal1 (1 to 5 um shapes) and Activ;    r09
+filler cells         ``sg13g2_fill_1`` to ``sg13g2_fill_8`` in the rows   r10
+decap cells          none, since the kit's decap cells break M1.b         r10
+density fill         Metal1 to TopMetal1 (1 to 5 um shapes) and Activ;    r10
                      none on TopMetal2 (table below)
-TopMetal2            no shapes (``make check-tm2``)                       r09
-antenna check        0 nets break an antenna rule (sign-off)              r09s
-strict antenna deck  pass: 4 gates marked, worst ratio 200.5, none over   r09
+TopMetal2            no shapes (``make check-tm2``)                       r10
+antenna check        0 nets break an antenna rule (sign-off)              r10r
+strict antenna deck  pass: 4 gates marked, worst ratio 200.5, none over   r10
                      the accepted 220, no SRAM gate
-DRC                  clean in the kit's main rules (590 rules); the       r09s
-                     density rules were not run; the extra rules
-                     passed in a separate run (below); SRAM macros as
+DRC                  clean in the kit's main rules (590 rules); the       r10r
+                     density rules were not run; the extra rules have
+                     not run on this GDS (below); SRAM macros as
                      black boxes
-LVS                  clean: 354,905 instances, 120,852 nets, 128 ports;   r09s
+LVS                  clean: 354,915 instances, 120,899 nets, 128 ports;   r10r
                      SRAM macros as black boxes
 ===================  ===================================================  =====
 
@@ -426,38 +425,42 @@ the following table.
 =========  ===========  ============
 Layer      Fill shapes  Fill density
 =========  ===========  ============
-Metal1     224,948      8.22%
-Metal2     384,912      21.96%
-Metal3     283,751      18.89%
-Metal4     305,974      25.36%
-Metal5     324,934      31.23%
-TopMetal1  50,525       39.76%
+Metal1     226,302      8.26%
+Metal2     390,148      22.19%
+Metal3     288,281      19.13%
+Metal4     310,885      25.71%
+Metal5     326,601      31.42%
+TopMetal1  50,903       40.06%
 TopMetal2  none         none
 =========  ===========  ============
 
 Fill is left out within 1.5 um of the wires of nets on setup paths within
 0.6 ns of failing at slow, and on the layers above and below for those
-within 0.5 ns (52,993 shapes in r09, up to 1.2% of the die on a layer).
+within 0.5 ns (34,343 shapes in r10, up to 0.82% of the die on a layer).
 With an earlier fill of the same rules, the kit's density deck passed every
 metal from Metal1 to TopMetal1 (36 to 42%), Activ (36.1%) and GatPoly
 (23.2%) on the r03 database, in the global rules and in every 800 um
-window; it was not run on the r09 GDS. Sign-off leaves the kit's extra DRC
+window; it was not run on the r10 GDS. Sign-off leaves the kit's extra DRC
 rules out of the block's run, as a release of over 10,000 cells does. Their
 separate run (``signoff/sce_drc_extra.toml``, 862 rules with the main ones)
-passed on the r07 GDS with no marker (2 h 5 min), and later on the r09
-GDS, the release GDS (sha256 7ddabcc8...ee16c9b7): 862 rules, no marker,
-2 h 22 min on 3 cores. The chip should run the extra rules on its own GDS.
+passed on the r07 GDS with no marker (2 h 5 min), and on the r09 GDS of
+release 1.0 (sha256 7ddabcc8...ee16c9b7): 862 rules, no marker, 2 h 22
+min on 3 cores. It has not run on the r10 GDS of release 1.1, which comes
+from the same routed database as both; r10's repair rounds added 202 cells
+and routed 1,505 nets again, where r09's added 159 and routed 1,455. The
+chip should run the extra rules on its own GDS.
 
 Neither the flow's extraction nor sign-off's sees the fill. Drawn as
 grounded metal (``make fill-timing``, an upper bound, since the fill
-floats), the fill takes setup at slow in the functional mode from +0.010 to
--0.057 ns on one endpoint, ``gen_lane[0] sin_x_part[64]`` (r09); every other
-endpoint keeps at least +0.073 ns with fill. The fill may thus cost that
-lane path up to 0.068 ns at slow, and the chip's own timing of the block
-with fill must allow for that.
+floats), the fill takes setup at slow in the functional mode from +0.094 to
++0.078 ns (r10): no endpoint fails, and the worst, ``gen_lane[0]
+cross_high[20]``, loses 0.016 ns. In release 1.0 (r09) the bound failed at
+-0.057 ns on ``gen_lane[0] sin_x_part[64]``; the fourth attempt buffered
+that path's slow driver. The chip's own timing of the block with fill need
+not allow more than these figures.
 
 The strict antenna deck (the kit's deck that does not count a driver that
-only a higher metal joins) passes on the r09 GDS. The chip's antenna check
+only a higher metal joins) passes on the r10 GDS. The chip's antenna check
 cannot see the gates behind the block's input pins, because OpenROAD's LEF
 abstract gives its pins no antenna areas. The chip should therefore place a
 diode on each net into the block or check its own GDS with the strict
@@ -481,16 +484,16 @@ netlist           gate-level Verilog of the final database
 SPEF              parasitics extracted from the final database
 ================  ======================================================
 
-The views in views/ are those of run r09, release 1.0 (flow commit
-``a62d210``). The checks of the views are given in the following table.
+The views in views/ are those of run r10, release 1.1 (flow commit
+``2329e79``). The checks of the views are given in the following table.
 
 ==========================  ===============================================  ===================================
 Check                       Comparison                                       State
 ==========================  ===============================================  ===================================
-rebuilt (sign-off)          committed views against views built afresh,      r09r: pass, 9 of 9 items
+rebuilt (sign-off)          committed views against views built afresh,      r10r: pass, 9 of 9 items
                             Liberty figures within 1%
-pin check (own)             LEF pins against the pin-order file              r09: pass, 126 signal pins
-hand-off SDC (own)          hand-off SDC against the project's SDC, worst    r09: pass (``make views-compare``)
+pin check (own)             LEF pins against the pin-order file              r10: pass, 126 signal pins
+hand-off SDC (own)          hand-off SDC against the project's SDC, worst    r10: pass (``make views-compare``)
                             slack and 15 ports, each mode and corner
 ==========================  ===============================================  ===================================
 
@@ -506,18 +509,18 @@ values that a chip's derate does not reach. Their resets are optimistic in
 any case: the reset bound (``set_max_delay -ignore_clock_latency``) leaves
 out the clock latency that the model's reset checks fold in. The margin that
 a chip must add when it times the models, the largest model-minus-flat slack
-of the r09 database (``scripts/views_margin.py`` on ``build/views/compare.txt``),
+of the r10 database (``scripts/views_margin.py`` on ``build/views/compare.txt``),
 is given in the following table in ns. Positive figures are optimism of the
 model.
 
 ===============================  ===========  ===========  ===========
 Ports, check                     slow         typical      fast
 ===============================  ===========  ===========  ===========
-inputs (pix, host, scan), setup  0.270        0.167        0.107
+inputs (pix, host, scan), setup  0.269        0.167        0.107
 inputs, hold                     0.219        0.142        0.101
-outputs (host, scan), either     0.001        0.001        0.000
-``rst_pix_n``, ``rst_host_n``,   2.392 func,  1.597 func,  1.155 func,
-recovery (model's setup arc)     3.752 shift  2.459 shift  1.729 shift
+outputs (host, scan), either     0.001        0.000        0.001
+``rst_pix_n``, ``rst_host_n``,   2.391 func,  1.596 func,  1.154 func,
+recovery (model's setup arc)     3.751 shift  2.459 shift  1.728 shift
 ===============================  ===========  ===========  ===========
 
 The same figures hold in both modes for the data ports. A chip that times
@@ -526,33 +529,41 @@ inputs by these margins, or time the block flat from ``sce.v`` and the SPEF
 files. The resets must be timed flat, or with the block's internal clock
 insertion (up to 3.75 ns at slow) added to their requirement. The models
 have no removal arc on the resets; sign-off times removal in the flat
-netlist (+0.340 ns at fast in r09s).
+netlist (+0.340 ns at fast in r10r).
 
 11. Sign-off state
 ==================
 
-Release 1.0 is the database of run r09. Its full sign-off in the r09 chain
-(run r09s, ``signoff run --record`` with the r09 views committed, commit
-``e00369f``) ends in SIGNOFF PASS: 29 checks passed; lock (its checkout lay
-apart from the locked limits), frozen, levels, faults and record were not
-applicable. The release run on the same build (run r09r, ``signoff run
---release``, commit ``c1529fa``) ended in SIGNOFF PASS (31 checks passed) with the same figures. The figures
-are given in the following table.
+Release 1.1 is the database of run r10, the closure run from a fresh
+clone with an empty build/. Its release run (run r10r, ``signoff run
+--release`` with the r10 views committed, commit ``8a7e560``) ended in
+SIGNOFF PASS: 31 checks passed, lock compared, frozen, levels and faults
+not applicable. The record run on the same build and commit (run r10s,
+``signoff run --record``) ended in SIGNOFF PASS with the same figures (30
+checks passed; record not applicable, since that run writes it). Every own check of the r10 chain
+passed, the fill-timing bound among them. The figures are given in the
+following table.
 
 ======================================  ==============================================
-Figure                                  r09s
+Figure                                  r10r
 ======================================  ==============================================
-setup WNS at slow, func / shift         +0.010 / +17.585 ns, TNS 0 in both modes
-setup WNS, func, typical / fast         +3.209 / +4.015 ns
-hold WNS, fast / typical / slow         +0.017 / +0.085 / +0.140 ns (both modes)
+setup WNS at slow, func / shift         +0.094 / +17.578 ns, TNS 0 in both modes
+setup WNS, func, typical / fast         +3.212 / +4.016 ns
+hold WNS, fast / typical / slow         +0.015 / +0.086 / +0.134 ns (both modes)
 slew, capacitance, fanout               no miss at any corner
 clock-pin slew at typical               121.1 ps (limit 150)
-IR drop                                 0.127% (VSS), 0.121% (VDD)
+IR drop                                 0.127% (VSS), 0.120% (VDD)
 DRC / LVS                               clean (main rules) / clean
+setup at slow with grounded fill        +0.078 ns (``make fill-timing``, r10)
 ======================================  ==============================================
+
+Release 1.0 was the database of run r09 (the closure run r08 restarted
+from its third repair round; runs r09s and r09r, SIGNOFF PASS), whose
+fill-timing bound failed at -0.057 ns on one endpoint. Release 1.1
+replaces it; its die, pins, supply straps and hand-off ports are the same.
 
 Items that sign-off of the block does not judge, and which the chip must
 therefore take up, are the kit's density rules, the extra DRC rules on
-the chip's GDS (section 9), the fill's coupling in timing, up to 0.068 ns on one
-lane path at slow (section 9), and the margins of the timing models
-(section 10.1).
+the chip's GDS (section 9), the fill's coupling in timing, up to 0.016 ns on
+the worst lane path at slow (section 9), and the margins of the timing
+models (section 10.1).

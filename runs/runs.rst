@@ -79,6 +79,11 @@ r09s  e00369f  sign-off (full)    +0.010  0       +0.017  0         0     6.45 (
 r09r  c1529fa  sign-off release   +0.010  0       +0.017  0         0     6.45 (die)  91,413
 e02   2329e79  no-size buffers    +0.073  0       .       .         .     6.45 (die)  91,413
 e02r  2329e79  repair, round 1    +0.106  0       +0.030  .         .     6.45 (die)  91,413
+r10a  2329e79  repair, round 1    -0.822  -11.3   -0.038  .         0     6.45 (die)  91,413
+r10e  2329e79  repair, round 2    +0.042  0       -0.030  .         0     6.45 (die)  91,413
+r10c  2329e79  repair, round 3    +0.094  0       +0.015  .         0     6.45 (die)  91,413
+r10r  8a7e560  sign-off release   +0.094  0       +0.015  0         0     6.45 (die)  91,413
+r10s  8a7e560  sign-off record    +0.094  0       +0.015  0         0     6.45 (die)  91,413
 ====  =======  =================  ======  ======  ======  ========  ====  ==========  ======
 
 2. Records
@@ -155,5 +160,12 @@ fill; without fill it gave +0.085 ns. Row e02r is repair round 1 of commit
 buffered, 352 made larger), the repair's own estimate; it was stopped by
 hand in detailed routing, once its incremental global route had ended, to
 give the cores to the closure run.
+Run r10 (``r10_closure.rst``) is the closure run of commit ``2329e79``
+from a fresh clone with an empty build/; its routed database equals that of
+r07 to r09, and r10a, r10e and r10c are its three repair rounds'
+extractions before each round's repair (round 3 found nothing to repair).
+Row r10r is the release run on its build with its views committed, hold
+at the fast corner, and r10s the record run on the same build and commit.
+Release 1.1 is r10.
 The placement repair of p05r is a full repair_timing; p02r, p03r and p04r used six
 passes without pin swaps, and a full repair of p04 gave -0.526 ns.

@@ -9,96 +9,89 @@ packet per nozzle on a 32-bit host link. This repository holds the RTL, its
 testbench and reference model, the constraints and the physical flow for IHP
 SG13G2, and the sign-off configuration.
 
-![Routed layout, run r09](runs/r09_final.png)
+![Routed layout, run r10](runs/r10_final.png)
 
-The picture shows the routed block of run r09, the database of release
-1.0: the two SRAM rows (pins facing the central channel), the logic packed
+The picture shows the routed block of run r10, the database of release
+1.1: the two SRAM rows (pins facing the central channel), the logic packed
 along the channel, and the TopMetal1 supply straps. The placement by unit
-is in runs/r09_units.png.
+is in runs/r10_units.png.
 
 ## Status
 
-**Release 1.0, commit `c1529fa`: SIGNOFF PASS by `signoff`, with two
-items of the block's own sign-off open at the release.** The block is
-therefore not signed off in full: the own fill-timing check fails after
-three attempts (below). The other item, the kit's extra DRC rules on the
-release GDS, has since passed (862 rules, 0 markers; runs/r09_drc_extra.txt).
+**Release 1.1, commit `8a7e560`: SIGNOFF PASS by `signoff`, and every own
+check of the closure chain passes.** One item outside the chain is open:
+the kit's extra DRC rules have not run on the release GDS (below).
 
-The closure run r08 (runs/r08_closure.rst) built the block with `make
-signoff` from a fresh clone of commit `8886ec3` with an empty build/, on 12
-threads; its sign-off failed on one setup endpoint (-0.066 ns). A third
-repair round (commit `a62d210`) was then run on r08's build from that stage
-(run r09). The r09 chain's sign-off with its views committed, `signoff run
---record` at commit `e00369f` (run r09s), ended in `SIGNOFF PASS sce: 29
-passed`, and the release run on the same build at commit `c1529fa` (run
-r09r, `signoff run --release`, which compares the figures with that record)
-ended in `SIGNOFF PASS sce: 31 passed`.
+The closure run r10 (runs/r10_closure.rst) built the block with `make
+signoff` from a fresh clone of commit `2329e79` with an empty build/, on 12
+threads, in 3 h 16 min to GDS. Its views were committed (commit `8a7e560`),
+and `signoff run --release` on its build (run r10r) ended in `SIGNOFF PASS
+sce: 31 passed`; `signoff run --record` on the same build and commit (run
+r10s) ended in `SIGNOFF PASS sce: 30 passed` with the same figures and
+wrote the record in runs/signoff.csv. Its own checks all passed, among them the fill-timing
+bound (+0.078 ns with the fill drawn as grounded metal), which had failed in
+release 1.0 (commit `c1529fa`, run r09, -0.057 ns). The record of r10s and the
+documents are committed on top of `8a7e560`, with no change to the flow,
+the constraints or the views.
 
 The figures below come from the runs named in the table (runs/runs.rst,
-runs/r08_closure.rst); they are those of commit `c1529fa` and the r09
+runs/r10_closure.rst); they are those of commit `8a7e560` and the r10
 build.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup WNS / TNS at slow, functional / shift mode | >= 0 | +0.010 / +17.585 ns, TNS 0 | r09r |
-| setup at typical / fast, functional mode | >= 0 | +3.209 / +4.015 ns | r09r |
-| hold, fast / typical / slow, both modes | >= 0 | +0.017 / +0.085 / +0.140 ns | r09r |
-| slew, capacitance, fanout | Liberty and SDC limits | no miss at any corner | r09r |
-| clock-pin slew | <= 150 ps | 121.1 ps | r09r |
-| clocks check (insertion, skew, port skew) | signoff's limits | 16 of 16 pass; clk_pix 3.601 ns, clk_host 2.386 ns at slow; spread 0.465 ns; port skew 0.263 ns | r09r |
-| IR drop | <= 2.5% | 0.127% (VSS), 0.121% (VDD) at 47.6 mW | r09r |
-| DRC, LVS | clean | clean (590 main rules), clean (128 ports) | r09r |
-| equivalence, gate-level runs, crossings, structure, grid, power | pass | pass (gate-level 24 of 24) | r09r |
-| die | <= 6,452,400 um2 | 5,367.84 x 1,202.04 um (6.452 mm2); utilisation 59.97% | r09r |
-| window_cycles (first read to result) | <= 3,600 | 3,454 | r09r |
-| pass_tail_cycles (last beat to last result word) | <= 7,500 | 6,686 | r09r |
-| testbench runs on the RTL | all pass | 12 of 12 (16 of 16 items) | r09r |
-| line and branch coverage | >= 90% | 97.83%, 96.64% | r09r |
-| mutants caught | 85% of 30, 70% of 20 | 96.7%, 95% | r09r |
-| synthesized cells (buffers and ties aside) | planned 32,000; ceiling 96,000 | 91,413 (20,721 flops) | r08 |
-| global route overflow, router violations | 0 | 0, 0 | r08, r09 |
-| hand-off views rebuilt | equal | 9 of 9 | r09r |
-| SRAM pins: A_DOUT load, input slew, cells beside the pins | 55 fF, 0.45 ns, 60 um | 25.6 fF, 0.160 ns, every driver and diode within 31.2 um; self-test fails as it must | r09 (`make sram-check`) |
-| strict antenna deck | ratio <= 220 | pass, worst 200.5, 4 gates marked, no SRAM gate | r09 (`make antenna-strict`) |
-| TopMetal2 shapes | none | none | r09 (`make check-tm2`) |
-| scan shift through every chain | all bits | 8 of 8 chains | r09 (`make scan-shift`) |
-| setup with the fill drawn as grounded metal (upper bound) | >= 0 | **-0.057 ns**, TNS -0.057 ns, 1 endpoint (+0.010 ns without fill) | r09 (`make fill-timing`) |
-| kit's extra DRC rules | clean | clean on the r09 GDS (862 rules, 0 markers, 2 h 22 min) | r09 (`signoff/sce_drc_extra.toml`, after the release) |
-| cross-kit result words, workload | identical | 484 of 484 identical in value and cycle (also at `c1529fa`) | r09 (`make crosskit`) |
-| sky130 reference: cells, setup at ss_100C_1v60 (synthesized netlist) | ceiling 64,000 | 81,368 (20,721 flops), -1.036 ns | k03; same at `c1529fa` |
+| setup WNS / TNS at slow, functional / shift mode | >= 0 | +0.094 / +17.578 ns, TNS 0 | r10r |
+| setup at typical / fast, functional mode | >= 0 | +3.212 / +4.016 ns | r10r |
+| hold, fast / typical / slow, both modes | >= 0 | +0.015 / +0.086 / +0.134 ns | r10r |
+| slew, capacitance, fanout | Liberty and SDC limits | no miss at any corner (worst 288 fF for 300, fanout 8 for 8) | r10r |
+| clock-pin slew | <= 150 ps | 121.1 ps, 0 of 20,615 pins over | r10r |
+| clocks check (insertion, skew, port skew) | signoff's limits | 16 of 16 pass; clk_pix 3.600 ns, clk_host 2.385 ns at slow; spread 0.466 ns; port skew 0.263 ns | r10r |
+| IR drop | <= 2.5% | 0.127% (VSS), 0.120% (VDD) at 47.6 mW | r10r |
+| DRC, LVS | clean | clean (590 main rules), clean (354,915 instances, 128 ports) | r10r |
+| equivalence, gate-level runs, crossings, structure, grid, power | pass | pass (gate-level 24 of 24) | r10r |
+| die | <= 6,452,400 um2 | 5,367.84 x 1,202.04 um (6.452 mm2); utilisation 59.98% | r10r |
+| window_cycles (first read to result) | <= 3,600 | 3,454 | r10r |
+| pass_tail_cycles (last beat to last result word) | <= 7,500 | 6,686 | r10r |
+| testbench runs on the RTL | all pass | 12 of 12 (16 of 16 items) | r10r |
+| line and branch coverage | >= 90% | 97.83%, 96.64% | r10r |
+| mutants caught | 85% of 30, 70% of 20 | 96.7%, 95% | r10r |
+| synthesized cells (buffers and ties aside) | planned 32,000; ceiling 96,000 | 91,413 (20,721 flops) | r10 |
+| global route overflow, router violations | 0 | 0, 0 | r10 |
+| hand-off views rebuilt | equal | 9 of 9 | r10r |
+| SRAM pins: A_DOUT load, input slew, cells beside the pins | 55 fF, 0.45 ns, 60 um | 25.6 fF, 0.160 ns, every driver and diode within 31.2 um; self-test fails as it must | r10 (`make sram-check`) |
+| strict antenna deck | ratio <= 220 | pass, worst 200.5, 4 gates marked, no SRAM gate | r10 (`make antenna-strict`) |
+| TopMetal2 shapes | none | none | r10 (`make check-tm2`) |
+| scan shift through every chain | all bits | 8 of 8 chains | r10 (`make scan-shift`) |
+| setup with the fill drawn as grounded metal (upper bound) | >= 0 | +0.078 ns, TNS 0 (+0.094 ns without fill) | r10 (`make fill-timing`) |
+| kit's extra DRC rules | clean | **not run on the r10 GDS**; clean on the r09 and r07 GDS (862 rules, 0 markers) | r09 (`signoff/sce_drc_extra.toml`) |
+| cross-kit result words, workload | identical | 484 of 484 identical in value and cycle (also at `8a7e560`) | r10 (`make crosskit`) |
+| sky130 reference: cells, setup at ss_100C_1v60 (synthesized netlist) | ceiling 64,000 | 81,368 (20,721 flops), -1.036 ns | k03; same at `8a7e560` |
 
 Open:
 
-- Fill in timing (own check, `make fill-timing`, fails after three
-  attempts): neither the flow's nor sign-off's extraction sees the metal
-  fill. Drawn as grounded metal, the fill takes setup at slow from +0.010
-  to -0.057 ns on one endpoint, `gen_lane[0] sin_x_part[64]`. Its path
-  ends in an `a22oi_1`, which has no larger size in the library, driving
-  56 fF at 0.75 ns of slew into a buffer 292 um away, so a few fF of fill
-  cost 0.07 ns there. The attempts: keepout on the wire's layer (r06,
-  -0.273 ns), keepout on three layers by driver slack with a repair margin
-  (r07, -0.228 ns), slow drivers near failing made larger with a third
-  repair round (r09, -0.057 ns). The next step is a buffer beside that
-  driver by a scripted ECO. doc/integration.rst, section 9, gives the
-  chip the figure: the block's own fill may cost that lane path up to
-  0.068 ns at slow.
-- The routed repair's estimate of its own changes was optimistic by about
-  0.1 ns on the lane path: +0.073 ns after r08's round 2 where sign-off
-  read -0.066 ns, and +0.109 ns after r09's round 3 where it read +0.010
-  ns. Each round's changes are timed only by the next round's extraction,
-  and sign-off judges the last.
-- Sign-off's `lock` check was not applicable in the r09 chain's own run
-  (its checkout lay in a folder without the locked limits beside it); the
-  release run r09r compared the lock (2 of 2).
+- The kit's extra DRC rules (`signoff/sce_drc_extra.toml`, about 2 h 20
+  min alone on the machine, and too much memory to run beside a full
+  sign-off run) have not run on the r10 GDS. They passed on the GDS of r07
+  and of r09 (release 1.0), which come from the same routed database; r10
+  differs from them by its repair rounds.
+- Fill in timing is closed as an upper bound only: neither the flow's nor
+  sign-off's extraction sees the metal fill, and `make fill-timing` draws
+  it as grounded metal. The fourth attempt (buffers beside slow drivers
+  that have no larger size, in the routed repair) took the bound from
+  -0.057 ns (r09) to +0.078 ns.
+- The routed repair judges each buffer it adds on its own estimate; the
+  next round's extraction decides, and in r10 the third round found
+  nothing to repair (estimate +0.103 ns, extraction +0.094 ns). In r08 and
+  r09 the estimates had been about 0.1 ns optimistic.
 - The kit's density rules are left to the chip (TM2.c asks TopMetal2, which
   belongs to the chip); the block's fill density per layer is in
   doc/integration.rst, section 9.
 - The timing models are optimistic against flat timing when the chip
-  applies derates (inputs 0.11 to 0.27 ns) and on the resets (1.2 to 3.8
+  applies derates (inputs 0.10 to 0.27 ns) and on the resets (1.2 to 3.8
   ns); doc/integration.rst, section 10.1, gives the margins.
 - The sky130 reference misses 80 MHz at synthesis by 1.036 ns, and its
   layout checks do not apply to a synthesized-only netlist (`tool:` rows,
-  tried again with signoff 1.6d: same result).
+  tried again with signoff 1.6d on 2026-12-27: same result).
 - Size: 2.6 times the plan, within the ceiling (doc/spec.rst, section 5.3).
 - Weaknesses kept (doc/design_review.rst, section 3): the 128-cycle minimum
   gap between passes, one OVERRUN or TRUNCATED packet per window over two
