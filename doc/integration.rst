@@ -20,9 +20,9 @@ Release 1.1 of the block is the database of run r10, the closure run
 (``make signoff`` from a fresh clone with an empty build/). Sign-off of
 r10 ends in SIGNOFF PASS (runs r10r and r10s, section 11), every own check
 of its chain passes, the fill's cost in timing among them (section 9), and
-the views in ``views/`` are those of run r10. One item outside the chain
-is open: the kit's extra DRC rules have not run on the r10 GDS; they passed
-on the GDS of runs r07 and r09 (section 9). Release 1.0 was the database of
+the views in ``views/`` are those of run r10. The kit's extra DRC rules,
+which sign-off leaves out, passed on the r10 GDS in a separate run (section
+9). Release 1.0 was the database of
 run r09 (section 11). The die, pins and supply straps are those of run
 r02, which later runs keep; figures of sections 2 and 4 that name runs r02
 and r03 were not measured again on r10 unless a row says so.
@@ -406,9 +406,9 @@ antenna check        0 nets break an antenna rule (sign-off)              r10r
 strict antenna deck  pass: 4 gates marked, worst ratio 200.5, none over   r10
                      the accepted 220, no SRAM gate
 DRC                  clean in the kit's main rules (590 rules); the       r10r
-                     density rules were not run; the extra rules have
-                     not run on this GDS (below); SRAM macros as
-                     black boxes
+                     density rules were not run; the extra rules
+                     clean in a separate run (862 rules, below); SRAM
+                     macros as black boxes
 LVS                  clean: 354,915 instances, 120,899 nets, 128 ports;   r10r
                      SRAM macros as black boxes
 ===================  ===================================================  =====
@@ -445,10 +445,10 @@ rules out of the block's run, as a release of over 10,000 cells does. Their
 separate run (``signoff/sce_drc_extra.toml``, 862 rules with the main ones)
 passed on the r07 GDS with no marker (2 h 5 min), and on the r09 GDS of
 release 1.0 (sha256 7ddabcc8...ee16c9b7): 862 rules, no marker, 2 h 22
-min on 3 cores. It has not run on the r10 GDS of release 1.1, which comes
-from the same routed database as both; r10's repair rounds added 202 cells
-and routed 1,505 nets again, where r09's added 159 and routed 1,455. The
-chip should run the extra rules on its own GDS.
+min on 3 cores. On the r10 GDS of release 1.1 (sha256 7ec8f975...6ab9306f)
+it passed too: 862 rules, no marker, 2 h 51 min on 3 cores beside another
+layout run (runs/r10_drc_extra.txt). The chip should run the extra rules on
+its own GDS.
 
 Neither the flow's extraction nor sign-off's sees the fill. Drawn as
 grounded metal (``make fill-timing``, an upper bound, since the fill
@@ -554,6 +554,7 @@ slew, capacitance, fanout               no miss at any corner
 clock-pin slew at typical               121.1 ps (limit 150)
 IR drop                                 0.127% (VSS), 0.120% (VDD)
 DRC / LVS                               clean (main rules) / clean
+DRC, extra rules (separate run)         clean, 862 rules (runs/r10_drc_extra.txt)
 setup at slow with grounded fill        +0.078 ns (``make fill-timing``, r10)
 ======================================  ==============================================
 

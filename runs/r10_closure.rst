@@ -280,7 +280,15 @@ full sign-off run for memory, and was not started once r10's sign-off
 ended, since it could not end before this record. The r10 GDS comes from
 the same routed database as those of r07 and r09, on which the rules
 passed; it differs from them by the repair rounds (section 2). The own
-pending row ``own:drc_extra:r10`` holds it.
+pending row ``own:drc_extra:r10`` held it.
+
+The same command ran on the r10 GDS (sha256 ``7ec8f975...6ab9306f``,
+checkout at ``2329e79``) after this record, from 09:04 to 11:56 on the
+next day, on 3 cores beside the layout of run r11 (the rebuild of commit
+``fec74db``, ``r11_rebuild.rst``): pass, 862 rules, 0 markers, 10,279 s
+(``r10_drc_extra.txt``). The longest part, extra0, took 9,768 s against
+8,129 s on r09, and the largest memory of a part was 6.8 GB. The row
+``own:drc_extra:r10`` is removed.
 
 7. Release 1.1 and the record
 =============================
@@ -334,18 +342,20 @@ r09 within 1 ps: inputs 0.269 / 0.167 / 0.107 ns setup and 0.219 / 0.142
 
 - Removed: ``own:fill_timing:setup/func/slow_1p08V_125C`` (nothing fails
   under it: the bound passes, section 4).
-- Added: ``own:drc_extra:r10`` (section 6).
+- Added: ``own:drc_extra:r10`` (section 6); removed once the extra rules
+  had passed on the r10 GDS (section 6).
 - Kept: the ``sce_sky130`` rows of the synthesized-only sky130 reference.
   They were tried again with signoff 1.6d on the r09 build (``--only
   placement,macros,grid,routing,antenna,slack``, -j 1, before the run):
   the same faults (ZeroDivisionError on a die of area 0, no supply net,
-  unplaced SRAMs, no routed net, RCX-0081).
+  unplaced SRAMs, no routed net, RCX-0081). Tried again on the r10 build
+  after the record (same command, 11:57): the same faults, 0 passed.
 
 9. Not run, and weaknesses
 ==========================
 
-- The kit's extra DRC rules on the r10 GDS (section 6), and the kit's
-  density rules on any GDS of r10 (they judge a whole chip).
+- The kit's density rules on any GDS of r10 (they judge a whole chip).
+  The extra DRC rules ran after this record (section 6).
 - The r10 chain's own sign-off run, stopped by hand (section 3); r10r and
   r10s ran in its place on the same build.
 - Trial e02r was stopped in detailed routing; its round was repeated in

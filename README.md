@@ -19,8 +19,9 @@ is in runs/r10_units.png.
 ## Status
 
 **Release 1.1, commit `8a7e560`: SIGNOFF PASS by `signoff`, and every own
-check of the closure chain passes.** One item outside the chain is open:
-the kit's extra DRC rules have not run on the release GDS (below).
+check of the closure chain passes.** The kit's extra DRC rules, which
+sign-off leaves out, pass on the release GDS in a separate run
+(runs/r10_drc_extra.txt).
 
 The closure run r10 (runs/r10_closure.rst) built the block with `make
 signoff` from a fresh clone of commit `2329e79` with an empty build/, on 12
@@ -63,17 +64,12 @@ build.
 | TopMetal2 shapes | none | none | r10 (`make check-tm2`) |
 | scan shift through every chain | all bits | 8 of 8 chains | r10 (`make scan-shift`) |
 | setup with the fill drawn as grounded metal (upper bound) | >= 0 | +0.078 ns, TNS 0 (+0.094 ns without fill) | r10 (`make fill-timing`) |
-| kit's extra DRC rules | clean | **not run on the r10 GDS**; clean on the r09 and r07 GDS (862 rules, 0 markers) | r09 (`signoff/sce_drc_extra.toml`) |
+| kit's extra DRC rules | clean | clean (862 rules, 0 markers, 10,279 s on 3 jobs) | r10 (`signoff/sce_drc_extra.toml`, runs/r10_drc_extra.txt) |
 | cross-kit result words, workload | identical | 484 of 484 identical in value and cycle (also at `8a7e560`) | r10 (`make crosskit`) |
 | sky130 reference: cells, setup at ss_100C_1v60 (synthesized netlist) | ceiling 64,000 | 81,368 (20,721 flops), -1.036 ns | k03; same at `8a7e560` |
 
 Open:
 
-- The kit's extra DRC rules (`signoff/sce_drc_extra.toml`, about 2 h 20
-  min alone on the machine, and too much memory to run beside a full
-  sign-off run) have not run on the r10 GDS. They passed on the GDS of r07
-  and of r09 (release 1.0), which come from the same routed database; r10
-  differs from them by its repair rounds.
 - Fill in timing is closed as an upper bound only: neither the flow's nor
   sign-off's extraction sees the metal fill, and `make fill-timing` draws
   it as grounded metal. The fourth attempt (buffers beside slow drivers
