@@ -558,6 +558,14 @@ DRC, extra rules (separate run)         clean, 862 rules (runs/r10_drc_extra.txt
 setup at slow with grounded fill        +0.078 ns (``make fill-timing``, r10)
 ======================================  ==============================================
 
+A rebuild of commit ``fec74db`` from a fresh clone with an empty build/
+(run r11) gave every database and view of r10 byte for byte; its GDS
+equals the release GDS record by record but for the dates of its BGNLIB
+and BGNSTR records, so its sha256 differs. A chip that checks the block's
+GDS by sha256 should take the release's file, or compare records with
+``scripts/gds_compare.py``. The chain of r11 passed every step, its own
+sign-off step (SIGNOFF PASS, the figures above) included.
+
 Release 1.0 was the database of run r09 (the closure run r08 restarted
 from its third repair round; runs r09s and r09r, SIGNOFF PASS), whose
 fill-timing bound failed at -0.057 ns on one endpoint. Release 1.1

@@ -84,6 +84,7 @@ r10e  2329e79  repair, round 2    +0.042  0       -0.030  .         0     6.45 (
 r10c  2329e79  repair, round 3    +0.094  0       +0.015  .         0     6.45 (die)  91,413
 r10r  8a7e560  sign-off release   +0.094  0       +0.015  0         0     6.45 (die)  91,413
 r10s  8a7e560  sign-off record    +0.094  0       +0.015  0         0     6.45 (die)  91,413
+r11s  fec74db  sign-off record    +0.094  0       +0.015  0         0     6.45 (die)  91,413
 ====  =======  =================  ======  ======  ======  ========  ====  ==========  ======
 
 2. Records
@@ -167,5 +168,10 @@ extractions before each round's repair (round 3 found nothing to repair).
 Row r10r is the release run on its build with its views committed, hold
 at the fast corner, and r10s the record run on the same build and commit.
 Release 1.1 is r10.
+Run r11 (``r11_rebuild.rst``) is ``make signoff`` of commit ``fec74db``
+from a fresh clone with an empty build/, with the flow inputs of
+``2329e79``: every database and view equals r10's, and its GDS equals
+r10's but for the dates that the merge step writes. Row r11s is the
+chain's own record run, whose record equals r10s's.
 The placement repair of p05r is a full repair_timing; p02r, p03r and p04r used six
 passes without pin swaps, and a full repair of p04 gave -0.526 ns.

@@ -35,6 +35,13 @@ release 1.0 (commit `c1529fa`, run r09, -0.057 ns). The record of r10s and the
 documents are committed on top of `8a7e560`, with no change to the flow,
 the constraints or the views.
 
+A rebuild from a fresh clone of commit `fec74db` with an empty build/ (run
+r11, runs/r11_rebuild.rst, 12 threads) gave every database and view of r10
+byte for byte, and a GDS that equals r10's but for the dates that the
+merge step writes (`scripts/gds_compare.py`); its chain passed every step
+unattended, its own `signoff run --record` included (`SIGNOFF PASS`, the
+same figures, a record equal to the committed one).
+
 The figures below come from the runs named in the table (runs/runs.rst,
 runs/r10_closure.rst); they are those of commit `8a7e560` and the r10
 build.
@@ -70,6 +77,9 @@ build.
 
 Open:
 
+- The GDS carries the date of its build, so a rebuild's sha256 differs
+  from the release's (run r11); `python3 scripts/gds_compare.py A.gds
+  B.gds` compares two GDS files record by record with the dates set aside.
 - Fill in timing is closed as an upper bound only: neither the flow's nor
   sign-off's extraction sees the metal fill, and `make fill-timing` draws
   it as grounded metal. The fourth attempt (buffers beside slow drivers
