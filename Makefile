@@ -6,7 +6,7 @@ SIGNOFF   ?= signoff
 CONFIG    := signoff/sce.toml
 PYTHON    ?= python3
 
-.PHONY: all ci cases cases-check bench function sweep-trace sweep-trace-selftest lock early xcheck picture unit-picture correlation signoff release clean
+.PHONY: all ci cases cases-check bench function sweep-trace sweep-trace-selftest lock activity activity-selftest early xcheck picture unit-picture correlation signoff release clean
 
 all: place
 
@@ -36,6 +36,13 @@ sweep-trace-selftest:
 
 lock:
 	$(SIGNOFF) lock
+
+# SRAM accesses and clock gate openings in the workload run, and the self-test
+activity:
+	bash scripts/activity_count.sh
+
+activity-selftest:
+	bash scripts/activity_count.sh selftest
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -40,6 +40,8 @@ step antenna_self make antenna-strict-selftest
 step fill_self    make fill-timing-selftest
 step crosskit     make crosskit
 step crosskit_self make crosskit-selftest
+step activity     make activity
+step activity_self make activity-selftest
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
