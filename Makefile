@@ -6,7 +6,7 @@ SIGNOFF   ?= signoff
 CONFIG    := signoff/sce.toml
 PYTHON    ?= python3
 
-.PHONY: all ci cases cases-check bench function sweep-trace sweep-trace-selftest lock activity activity-selftest early xcheck picture unit-picture correlation signoff release clean
+.PHONY: all ci cases cases-check bench function sweep-trace sweep-trace-selftest lock activity activity-selftest register-enables register-enables-selftest early xcheck picture unit-picture correlation signoff release clean
 
 all: place
 
@@ -43,6 +43,14 @@ activity:
 
 activity-selftest:
 	bash scripts/activity_count.sh selftest
+
+# The ungated registers of the power census, their change rates and the
+# enables that could gate them in the workload run, and the self-test
+register-enables:
+	bash scripts/register_enables.sh
+
+register-enables-selftest:
+	bash scripts/register_enables.sh selftest
 
 # ----------------------------------------------------------------------------
 # Continuous integration

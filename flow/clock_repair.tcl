@@ -10,6 +10,8 @@ read_sdc $::env(SCE_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] clock_sizing.tcl]
+estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] clock_far.tcl]
 source [file join [file dirname [info script]] sram_clock.tcl]

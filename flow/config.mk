@@ -112,6 +112,18 @@ export CTS_CLUSTER_DIAMETER = 60
 # at 400 um 3.4 ns (placement estimates).
 export CTS_BUF_DISTANCE     = 400
 
+# The builder's own choice was sg13g2_buf_16 at every level with 1,457 dummy
+# loads, and the tree took 27.45 of release 1.1's 47.57 mW (runs/w01_power.rst).
+# Leaves of buf_4, no dummy loads, and the sizing in clock_sizing.tcl took the
+# tree's estimate at the clock tree stage from 25.9 to 15.5 mW (trial t06).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                  -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+                  -buf_list "sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" \
+                  -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4 \
+                  -dont_use_dummy_load
+
 export PRE_CTS_TCL  = flow/clock.tcl
 export POST_CTS_TCL = flow/clock_repair.tcl
 
@@ -120,6 +132,10 @@ export SCE_TRUNK_SPACING         = 900
 export SCE_GATE_CLUSTER_DIAMETER = 150
 export SCE_SRAM_CLOCK_LEAD       = 0.5
 export SCE_CLOCK_REACH           = 700
+
+# Slew at the slow corner and growth of a stage that the buffer sizing allows
+export SCE_CLOCK_SLEW_TARGET = 0.15
+export SCE_CLOCK_DELAY_BOUND = 0.015
 
 # Port budgets follow the tree, so repair waits for POST_CTS_TCL, which reads
 # this file again (SDC_FILE is unset by then)

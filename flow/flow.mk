@@ -23,7 +23,7 @@ ORFS       = $(ORFS_BASE) NUM_CORES=$(FLOW_THREADS)
 ORFS_ROUTE = $(ORFS_BASE) NUM_CORES=$(FLOW_ROUTE_THREADS)
 
 .PHONY: synth floorplan core-size place scan detail-place cts route eco final ci-flow ci-flow-selftest check-floorplan check-floorplan-selftest
-.PHONY: check-tm2 check-tm2-selftest clock-report clock-report-selftest scan-shift scan-shift-selftest antenna-strict antenna-strict-selftest
+.PHONY: check-tm2 check-tm2-selftest power-census clock-report clock-report-selftest scan-shift scan-shift-selftest antenna-strict antenna-strict-selftest
 .PHONY: sram-check sram-check-selftest
 
 # -----------------------------------------------------------------------------
@@ -105,7 +105,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_scan.odb flow/resize.tcl
 
 cts: $(FLOW_RESULTS)/4_cts.odb
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/clock.tcl flow/clock_fanout.tcl flow/sram_clock.tcl \
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/clock.tcl flow/clock_fanout.tcl flow/clock_sizing.tcl flow/sram_clock.tcl \
                             flow/clock_balance.tcl flow/clock_far.tcl flow/scan_enable.tcl flow/sram_hold.tcl \
                             flow/clock_repair.tcl $(FLOW_SDC)
 	$(ORFS) do-4_1_cts do-4_cts
@@ -275,6 +275,11 @@ check-tm2-selftest:
 	    echo "PASS  $$gds: $$expect"; \
 	done
 	@echo "SELFTEST PASSED"
+
+# Power by group, the clock network by level and the buffers by origin, from
+# the sign-off run's power report and the workload's activity (make activity)
+power-census: $(FLOW_RESULTS)/6_final_sram_slow.spef
+	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_WORK=$(FLOW_WORK) bash scripts/power_census.sh
 
 clock-report: $(FLOW_RESULTS)/6_final.odb
 	FLOW_WORK=$(FLOW_WORK) scripts/clock_report.sh $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS) \

@@ -43,9 +43,14 @@ def read_power(path):
         reader = csv.reader(handle, delimiter="\t")
         header = [name.lower() for name in next(reader)]
         name_col = header.index("instance") if "instance" in header else 0
-        total_col = header.index("total_mw") if "total_mw" in header else len(header) - 1
+        if "total_mw" in header:
+            total_col, scale = header.index("total_mw"), 1.0
+        elif "total_w" in header:
+            total_col, scale = header.index("total_w"), 1e3
+        else:
+            raise SystemExit(f"cell_origin: {path} has no total_mw or total_w column")
         for row in reader:
-            power[row[name_col].replace("\\", "")] = float(row[total_col])
+            power[row[name_col].replace("\\", "")] = float(row[total_col]) * scale
     return power
 
 

@@ -6,15 +6,19 @@
 """Summaries of a clock census (scripts/clock_census.tcl).
 
     clock_census.py CENSUS.tsv [--power instances.tsv] [--gates gates.tsv]
+                    [--ungated registers.tsv]
 
 Prints, for each clock, one line per tree level (cells by master, mean and
-largest fanout, wire length, worst output slew, power), the totals by
+largest fanout, net span, worst input slew, power), the totals by
 master, and the clock gates with the registers that each holds. With
 --power, each cell's power is taken from that table (columns instance and
-total_mw, or the first column and the last) instead of the census's own.
+total_mw, or sign-off's power/instances.tsv with total_w) instead of the
+census's own.
 With --gates (scripts/activity_count.sh), the dynamic power of every cell
 behind a clock gate is scaled by the share of cycles in which that gate is
-open, since the tool gives a gated clock the full clock activity.
+open, since the tool gives a gated clock the full clock activity. With
+--ungated, the registers that no gate holds are written to that file
+(clock, instance, cell), for scripts/register_enables.sh.
 """
 
 import argparse
@@ -31,16 +35,18 @@ def read_power(path):
         lower = [name.lower() for name in header]
         name_col = lower.index("instance") if "instance" in lower else 0
         total_col = None
-        for key in ("total_mw", "total", "power_mw"):
+        scale = 1.0
+        for key, factor in (("total_mw", 1.0), ("power_mw", 1.0), ("total_w", 1e3)):
             if key in lower:
                 total_col = lower.index(key)
+                scale = factor
                 break
         if total_col is None:
-            total_col = len(header) - 1
+            raise SystemExit(f"clock_census: {path} has no total_mw, power_mw or total_w column")
         for row in reader:
             if len(row) <= max(name_col, total_col):
                 raise SystemExit(f"clock_census: unparsed line in {path}: {row}")
-            power[row[name_col]] = float(row[total_col])
+            power[row[name_col].replace("\\", "")] = float(row[total_col]) * scale
     return power
 
 
@@ -59,6 +65,7 @@ def main():
     parser.add_argument("census")
     parser.add_argument("--power")
     parser.add_argument("--gates")
+    parser.add_argument("--ungated")
     args = parser.parse_args()
 
     with open(args.census) as handle:
@@ -79,8 +86,9 @@ def main():
                 dynamic = float(row["internal_mw"]) + float(row["switching_mw"])
                 row["power"] = dynamic * shares[gate] + float(row["leakage_mw"])
         if outside is not None:
-            if row["instance"] in outside:
-                row["power"] = outside[row["instance"]]
+            name = row["instance"].replace("\\", "")
+            if name in outside:
+                row["power"] = outside[name]
             else:
                 missing += 1
 
@@ -88,7 +96,7 @@ def main():
         mine = [row for row in rows if row["clock"] == clock]
         print(f"== {clock}")
         print(f"{'level':>5} {'kind':15} {'cells':>6} {'masters':40} {'fanout':>7} {'max':>4} "
-              f"{'wire_um':>10} {'slew_ns':>8} {'power_mw':>9}")
+              f"{'span_um':>10} {'slew_ns':>8} {'power_mw':>9}")
         levels = collections.defaultdict(list)
         for row in mine:
             side = "gated" if row["gate"] != "-" else "free"
@@ -100,7 +108,7 @@ def main():
             fanouts = [int(row["fanout"]) for row in group]
             print(f"{level:>5} {kind:15} {len(group):>6} {names:40} "
                   f"{sum(fanouts) / len(fanouts):>7.2f} {max(fanouts):>4} "
-                  f"{sum(float(row['wire_um']) for row in group):>10.0f} "
+                  f"{sum(float(row['span_um']) for row in group):>10.0f} "
                   f"{max(float(row['slew_ns']) for row in group):>8.4f} "
                   f"{sum(row['power'] for row in group):>9.3f}")
         sinks = [row for row in mine if row["kind"] == "register"]
@@ -139,6 +147,12 @@ def main():
     held = sum(count for gate, count in gates.items() if gate != "-")
     print(f"== registers behind a gate: {held}; behind none: {gates.get('-', 0)}; gates: "
           f"{sum(1 for row in rows if row['kind'] == 'gate')}")
+    if args.ungated:
+        with open(args.ungated, "w") as handle:
+            handle.write("clock\tinstance\tmaster\n")
+            for row in rows:
+                if row["kind"] == "register" and row["gate"] == "-":
+                    handle.write(f"{row['clock']}\t{row['instance'].replace(chr(92), '')}\t{row['master']}\n")
     if shares is not None:
         print(f"gates without an open share in {args.gates}: {len(unmatched)}")
         if unmatched:

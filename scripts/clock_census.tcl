@@ -4,7 +4,7 @@
 #
 # Walks each clock from its port through buffers, inverters and clock gates
 # and writes one row for each cell of the network and one for each sink:
-# level (cells from the port), gate above it, fanout, output wire length,
+# level (cells from the port), gate above it, fanout, output net span,
 # input slew and arrival (ns), and the cell's power at this corner. The power
 # uses the workload's activity where CENSUS_VCD names it, else the clock
 # activity that the tool propagates from the constraints, so two databases
@@ -64,12 +64,9 @@ if {[info exists ::env(CENSUS_VCD)] && $::env(CENSUS_VCD) ne ""} {
 # Helpers
 # -----------------------------------------------------------------------------
 
-# Routed length of a net, or its bounding box before routing
+# Half perimeter of a net's pins, since the Tcl interface gives a routed
+# wire's length only as a pointer
 proc wire_um {net} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        return [expr {double([$wire getLength]) / $::dbu}]
-    }
     set xs {}
     set ys {}
     foreach iterm [$net getITerms] {
@@ -127,7 +124,7 @@ proc output_of {inst} {
 # -----------------------------------------------------------------------------
 
 set out [open $::env(CENSUS_OUT) w]
-puts $out [join {clock kind instance master level gate fanout wire_um slew_ns arrival_ns internal_mw switching_mw leakage_mw total_mw} "\t"]
+puts $out [join {clock kind instance master level gate fanout span_um slew_ns arrival_ns internal_mw switching_mw leakage_mw total_mw} "\t"]
 
 set seen [dict create]
 foreach clock {clk_pix clk_host} {

@@ -67,9 +67,13 @@ step antenna         make antenna-strict FLOW_THREADS="$check_threads"
 step antenna_self    make antenna-strict-selftest
 step crosskit        make crosskit
 step crosskit_self   make crosskit-selftest
+step activity        make activity
 
 wait "$signoff_pid"
 tail -n 60 "$steps/signoff.log"
+
+# Power by group and the clock network, from the sign-off run's power report
+step power_census    make power-census FLOW_THREADS="$check_threads"
 
 passed=$(grep -l '^pass$' "$steps"/*.status | wc -l)
 failed=$(grep -l '^fail$' "$steps"/*.status | wc -l)

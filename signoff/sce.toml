@@ -35,6 +35,13 @@ sdc  = ["constraints/sce_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# Sign-off's power gives each macro about 3.2 uW on the workload, while the
+# run's 18,222 reads and 5,194 writes at the Liberty's A_CLK energies give
+# the eight 0.603 mW (make activity, runs/w01_power.rst). Their mean is
+# added to each macro.
+[power]
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 0.0754
+
 [[timing.macro_pin]]
 name   = ["*u_macro/A_DOUT*"]
 reason = "the SRAM views give A_DOUT a max_capacitance of 6.4e-14 pF, 64 fF written in farads, which no load meets; the SDC holds the pins to 64 fF, the end of the views' load tables"
@@ -135,6 +142,23 @@ built     = "build/views/sce_*.lib"
 [[rebuilt]]
 committed = "views/sce_*.sdc"
 built     = "build/views/sce_*.sdc"
+
+# -----------------------------------------------------------------------------
+# Power and area
+# -----------------------------------------------------------------------------
+
+# Release 1.2 keeps the function, outline, pins and limits of release 1.1
+# and takes 15% off its power and 5% off its cell area. Release 1.1 is 48.18
+# mW on the workload at typical with the SRAM accesses above (47.57 mW
+# without them) and 2,609,967 um2 of cells. Its tree was 58% of its power
+# (runs/w01_power.rst).
+[[goal]]
+figure = "power_mw"
+max    = 40.9
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 2480000
 
 # -----------------------------------------------------------------------------
 # Layout decks
