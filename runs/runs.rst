@@ -85,6 +85,10 @@ r10c  2329e79  repair, round 3    +0.094  0       +0.015  .         0     6.45 (
 r10r  8a7e560  sign-off release   +0.094  0       +0.015  0         0     6.45 (die)  91,413
 r10s  8a7e560  sign-off record    +0.094  0       +0.015  0         0     6.45 (die)  91,413
 r11s  fec74db  sign-off record    +0.094  0       +0.015  0         0     6.45 (die)  91,413
+w01   75376f5  GDS (rebuild)      .       .       .       0         0     6.45 (die)  91,413
+t01   75376f5  global route       -0.257  -2.3    .       0         .     6.45 (die)  91,413
+t06   75376f5  global route       -0.199  -2.1    .       0         .     6.45 (die)  91,413
+t09   2062a2f  global route       -0.201  -2.3    .       0         .     6.45 (die)  91,413
 ====  =======  =================  ======  ======  ======  ========  ====  ==========  ======
 
 2. Records
@@ -173,5 +177,12 @@ from a fresh clone with an empty build/, with the flow inputs of
 ``2329e79``: every database and view equals r10's, and its GDS equals
 r10's but for the dates that the merge step writes. Row r11s is the
 chain's own record run, whose record equals r10s's.
+Run w01 (``w01_power.rst``) is ``make final`` from a fresh clone of
+``75376f5`` on a new machine; its ``6_final.odb`` is r10's byte for byte,
+and the record divides its power for release 1.2. Trials t01 to t09 restart
+from w01's placed database at 3 threads with changes to the tree builder's
+arguments on make's command line; t06 adds ``flow/clock_sizing.tcl`` and
+t09 the flow of commit ``2062a2f`` as committed. Their WNS and TNS are
+those of the global route repair's last pass.
 The placement repair of p05r is a full repair_timing; p02r, p03r and p04r used six
 passes without pin swaps, and a full repair of p04 gave -0.526 ns.

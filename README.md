@@ -42,9 +42,27 @@ merge step writes (`scripts/gds_compare.py`); its chain passed every step
 unattended, its own `signoff run --record` included (`SIGNOFF PASS`, the
 same figures, a record equal to the committed one).
 
+Work on release 1.2 has begun: the same function, outline, pins and
+limits at 15% less power and 5% less cell area, as two goals in
+signoff/sce.toml (power on the workload at typical at most 40.9 mW with the
+SRAM accesses counted, cell area at most 2,480,000 um2). Record w01
+(runs/w01_power.rst) divides release 1.1's power on a rebuild of its
+database (run w01, byte for byte r10's `6_final.odb`): the clock tree is
+58% of it and the registers' clock pins 37%, and sign-off leaves the SRAM
+access energy out (a `tool:` row; the configuration now adds the counted
+0.603 mW, which makes release 1.1 48.18 mW). The flow of the present commit
+builds the tree with buf_4 leaves and no dummy loads, sizes its buffers to
+their loads, and gives the scan enable tree smaller buffers. Trials at the
+clock tree stage and global route judged these changes (tree estimate 25.9
+to 15.5 mW, cell area after the tree 2,593,473 to 2,485,153 um2, no
+overflow, setup and hold at global route as good as release 1.1's). The
+closure run r12 that builds them has not been run yet, so release 1.1
+stays the signed-off release, and a sign-off run of the present commit on
+the r10 database misses the two goals.
+
 The figures below come from the runs named in the table (runs/runs.rst,
 runs/r10_closure.rst); they are those of commit `8a7e560` and the r10
-build.
+build, with the two goals of release 1.2 beside them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -74,9 +92,19 @@ build.
 | kit's extra DRC rules | clean | clean (862 rules, 0 markers, 10,279 s on 3 jobs) | r10 (`signoff/sce_drc_extra.toml`, runs/r10_drc_extra.txt) |
 | cross-kit result words, workload | identical | 484 of 484 identical in value and cycle (also at `8a7e560`) | r10 (`make crosskit`) |
 | sky130 reference: cells, setup at ss_100C_1v60 (synthesized netlist) | ceiling 64,000 | 81,368 (20,721 flops), -1.036 ns | k03; same at `8a7e560` |
+| power on the workload at typical, SRAM accesses counted (release 1.2 goal) | <= 40.9 mW | 48.18 mW (47.57 by sign-off, 0.603 counted SRAM accesses); missed | w01 (`make power-census`) |
+| cell area (release 1.2 goal) | <= 2,480,000 um2 | 2,609,967 um2; missed | r10r, w01 |
 
 Open:
 
+- Release 1.2: the closure run r12 of the present flow has not been run,
+  and both goals stand missed by release 1.1. The trials estimate about
+  37.7 mW, under the power goal, and a cell area about 20,000 um2 over
+  its goal (runs/w01_power.rst, section 6).
+- Sign-off's power check leaves out the SRAM access energy that the
+  Liberty gives under the macro's enable conditions (3.2 uW a macro
+  against 75 uW counted); the row stays in signoff/pending as a `tool:`
+  row, and the configuration adds the count from `make activity`.
 - The GDS carries the date of its build, so a rebuild's sha256 differs
   from the release's (run r11); `python3 scripts/gds_compare.py A.gds
   B.gds` compares two GDS files record by record with the dates set aside.
@@ -123,8 +151,9 @@ model and its self-test, synthesizes and places the block,
 checks the constraints, the floorplan, the four-state reset run, the
 TopMetal check, the LEF pin check, the strict antenna report reader and the
 fill-timing judge (each with a self-test on a bad input), runs `signoff --early` on the placed
-database, and runs the cross-kit comparison with its self-test. It takes
-about 25 minutes.
+database, runs the cross-kit comparison with its self-test, and counts the
+workload's SRAM accesses and clock gate openings (`make activity`) with its
+self-test. It takes about 30 minutes.
 
 `make signoff` builds the block from the checkout to GDS (the repair stage
 included) on 12 threads, builds the hand-off views (`make views`), and then
@@ -132,8 +161,11 @@ runs the full `signoff run --record` in the background beside the own
 checks on the same database: the LEF pin check, floorplan and utilization,
 TopMetal, clock report, scan shift through every chain, four-state reset
 run, SRAM pin check, fill timing (`make fill-timing`), strict antenna deck
-and the cross-kit comparison, each with its self-test where it has one.
-build/signoff_steps holds each step's log and wall time, and the wall time
+and the cross-kit comparison, each with its self-test where it has one,
+and the workload's SRAM and clock gate counts (`make activity`). Once
+sign-off ends, `make power-census` divides its power report by cell group,
+follows the clock network level by level and sorts the buffers by the
+stage that added them. build/signoff_steps holds each step's log and wall time, and the wall time
 of each flow stage (scripts/stage_times.py). In run r07, sign-off with 8
 jobs beside the own checks peaked at about 37 GB of the machine's 47 GB,
 and the extra DRC rules run beside the chain ran it out of memory, so
