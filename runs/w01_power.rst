@@ -270,8 +270,9 @@ fresh clone with an empty build/.
 5   Scan enable tree with buf_4 inner    -26,000 um2     scan_en paths in shift mode;
     buffers and buf_2 leaves (now                        setup after the tree -0.17 ns
     buf_8 and buf_4)                                     against -0.19 (t09, t06)
-6   One tie cell for up to 8 reset       -9,800 um2      none in timing; moves every
-    pins (now one a pin, 1,547)                          later stage, not yet judged
+6   One tie cell for up to 8 pins (now   -17,000 um2     none in timing; moves every
+    one a pin, 1,547 tiehi and 1,173                     later stage, not yet judged
+    tielo)                                               (section 9)
 ==  ===================================  ==============  ===================================
 
 Changes 1, 2 and 5 are judged in section 7 and go into r12. With them the
@@ -406,7 +407,12 @@ release's database.
 The closure run r12 of the changes in section 6 was not run in this
 session: the rebuild of release 1.1 that this record needed took the
 machine's first 3 h 20 min, and r12 takes about five hours. The tie cell
-change (6) was not tried: ``repair_tie_fanout -max_fanout 8`` on the
+change (6) is not judged: ``repair_tie_fanout -max_fanout 8`` on the
 floorplan still gave one tie cell a pin (1,547 became 1,552), so it needs a
-merging step of its own. The wire spans of section 2 are the
+merging step of its own. A first merging script grouped the tied pins by
+instance name, eight to a cell, which left 194 tiehi and 151 tielo cells
+of 2,720 (about 17,000 um2 less), but the floorplan step then crashed in
+write_sdc (signal 11), since the script deleted the spare cells and nets
+through the database alone; trial t10 stopped there and the script was
+not committed. The wire spans of section 2 are the
 half perimeters of each net's pins, not routed lengths.
