@@ -60,7 +60,7 @@ $(FLOW_WORK)/synth_cells.txt: $(FLOW_RESULTS)/1_synth.odb flow/cell_count.py
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
-FLOW_FLOORPLAN_FILES = flow/core_size.tcl flow/floorplan.tcl flow/sce.pins flow/scan.tcl \
+FLOW_FLOORPLAN_FILES = flow/core_size.tcl flow/floorplan.tcl flow/sce.pins flow/scan.tcl flow/tie_share.tcl \
                        flow/pdn.tcl flow/sram_pins.tcl flow/tracks.tcl flow/config.mk flow/layer_parasitics.tcl flow/layer_rc.tcl
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_FLOORPLAN_FILES)

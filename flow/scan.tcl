@@ -1,5 +1,5 @@
 # =============================================================================
-# scan.tcl    Scan flop replacement ahead of the power grid
+# scan.tcl    Scan flop replacement and tie sharing after the floorplan
 # =============================================================================
 
 # scan_replace crashes on this kit once the power grid exists, so it runs in
@@ -13,3 +13,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 puts "Scan flops after replacement: $scan_flops"
+
+# Tie cells
+source [file join [file dirname [info script]] tie_share.tcl]
