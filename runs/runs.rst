@@ -86,9 +86,10 @@ r10r  8a7e560  sign-off release   +0.094  0       +0.015  0         0     6.45 (
 r10s  8a7e560  sign-off record    +0.094  0       +0.015  0         0     6.45 (die)  91,413
 r11s  fec74db  sign-off record    +0.094  0       +0.015  0         0     6.45 (die)  91,413
 w01   75376f5  GDS (rebuild)      .       .       .       0         0     6.45 (die)  91,413
-t01   75376f5  global route       -0.257  -2.3    .       0         .     6.45 (die)  91,413
-t06   75376f5  global route       -0.199  -2.1    .       0         .     6.45 (die)  91,413
-t09   2062a2f  global route       -0.201  -2.3    .       0         .     6.45 (die)  91,413
+t01   75376f5  global route       -0.257  -2.3    .       0         .     6.45 (die)  .
+t06   75376f5  global route       -0.199  -2.1    .       0         .     6.45 (die)  .
+t09   2062a2f  global route       -0.201  -2.3    .       0         .     6.45 (die)  .
+t10   045dcaa  global route       -0.100  -0.4    .       0         .     6.45 (die)  .
 ====  =======  =================  ======  ======  ======  ========  ====  ==========  ======
 
 2. Records
@@ -182,7 +183,8 @@ Run w01 (``w01_power.rst``) is ``make final`` from a fresh clone of
 and the record divides its power for release 1.2. Trials t01 to t09 restart
 from w01's placed database at 3 threads with changes to the tree builder's
 arguments on make's command line; t06 adds ``flow/clock_sizing.tcl`` and
-t09 the flow of commit ``2062a2f`` as committed. Their WNS and TNS are
+t09 the flow of commit ``2062a2f`` as committed; t10 is the flow of
+``045dcaa`` from synthesis at 12 threads. Their WNS and TNS are
 those of the global route repair's last pass.
 The placement repair of p05r is a full repair_timing; p02r, p03r and p04r used six
 passes without pin swaps, and a full repair of p04 gave -0.526 ns.

@@ -271,19 +271,21 @@ fresh clone with an empty build/.
     buffers and buf_2 leaves (now                        setup after the tree -0.17 ns
     buf_8 and buf_4)                                     against -0.19 (t09, t06)
 6   One tie cell for up to 8 pins (now   -17,000 um2     none in timing; moves every
-    one a pin, 1,547 tiehi and 1,173                     later stage, not yet judged
-    tielo)                                               (section 9)
+    one a pin, 1,547 tiehi and 1,173                     later stage (t10, section 7)
+    tielo)
 ==  ===================================  ==============  ===================================
 
-Changes 1, 2 and 5 are judged in section 7 and go into r12. With them the
+Changes 1, 2, 5 and 6 are judged in section 7 and go into r12. With them the
 estimate gives the tree about 10.5 mW less than release 1.1, which would
 take release 1.1's 48.18 mW (SRAM accesses counted) to about 37.7 mW,
 under the 40.9 mW goal. The cell area after the tree stage falls from
 2,593,473 to 2,485,153 um2. The global route repair, hold repair and
-routed repair added 16,500 um2 after that stage in r10, so r12 may miss
-the 2,480,000 um2 goal by about 20,000 um2; change 6 and the sizes of the
-placement repair's buffers (163,700 um2 in section 5) are the next
-candidates for area. Changes 3 and 4 change the RTL, which stays frozen
+routed repair added 16,500 um2 after that stage in r10. With change 6
+(trial t10) the area at global route is 2,483,703 um2, and the routed
+repair added 6,400 um2 after global route in r10, so r12 may still miss
+the 2,480,000 um2 goal by about 10,000 um2; the sizes of the placement
+repair's buffers (163,700 um2 in section 5) are the next candidates for
+area. Changes 3 and 4 change the RTL, which stays frozen
 unless the breakdown names a cause and every result leaves at the same
 cycle. They are kept for a second attempt, should r12 miss the power goal.
 
@@ -320,6 +322,8 @@ t06    t01 and ``flow/clock_sizing.tcl`` (slew 0.15 ns at slow, stage
        growth 15 ps), with the parasitics estimated again after it
 t09    t06 from the committed ``flow/config.mk``, with the scan enable
        tree's inner buffers buf_4 and its leaves buf_2
+t10    t09 with the tie cells shared (``flow/tie_share.tcl``), from
+       synthesis at 12 threads
 =====  ==============================================================
 
 The trials gave the following figures after the clock tree stage.
@@ -362,7 +366,8 @@ estimated again; it was stopped. Bounds of 30 and 8 ps spread the arrivals
 more than 15 ps did (2.47 to 6.69 ns, and 3.41 to 4.37 ns after the
 balancing step), and those trials were stopped there.
 
-Trials w01, t01, t06 and t09 went on to global route at 3 threads, with the
+Trials w01, t01, t06, t09 and t10 went on to global route (t10 at 12
+threads, the others at 3), with the
 following result.
 
 =====  ========  ==============  ==============  =============  ================
@@ -373,7 +378,18 @@ w01    0         -0.238 / -1.7   280             2,603,530      11,097,712
 t01    0         -0.257 / -2.3   180             2,569,902      11,085,904
 t06    0         -0.199 / -2.1   97              2,518,146      11,094,091
 t09    0         -0.201 / -2.3   97              2,492,285      11,087,236
+t10    0         -0.100 / -0.4   176             2,483,703      11,045,462
 =====  ========  ==============  ==============  =============  ================
+
+Trial t10 is the flow of t09 with the tie cells shared (change 6), built
+from synthesis at 12 threads, so its placement is a new one. After the
+tree stage it read worse than t09 (setup -0.60 ns, 2,216 hold buffers, and
+the balancing step moved 1,002 sinks for a register spread of 3.364 to
+4.591 ns), but the global route repair took it to -0.100 ns, the best of
+the trials there, and it kept 2,720 tie cells down to 353 (the ties that
+drive the scan_out ports stay). Its placement, not the ties, most likely
+decides those differences; they show that the tree stage's figures of one
+placement do not carry to another.
 
 The setup figures are those of the global route repair's last pass (its
 worst endpoint is a lane register, as in r10); r10 closed the same setup
@@ -407,12 +423,11 @@ release's database.
 The closure run r12 of the changes in section 6 was not run in this
 session: the rebuild of release 1.1 that this record needed took the
 machine's first 3 h 20 min, and r12 takes about five hours. The tie cell
-change (6) is not judged: ``repair_tie_fanout -max_fanout 8`` on the
-floorplan still gave one tie cell a pin (1,547 became 1,552), so it needs a
-merging step of its own. A first merging script grouped the tied pins by
-instance name, eight to a cell, which left 194 tiehi and 151 tielo cells
-of 2,720 (about 17,000 um2 less), but the floorplan step then crashed in
-write_sdc (signal 11), since the script deleted the spare cells and nets
-through the database alone; trial t10 stopped there and the script was
-not committed. The wire spans of section 2 are the
+change (6) needed a merging step of its own, since ``repair_tie_fanout
+-max_fanout 8`` on the floorplan still gave one tie cell a pin (1,547
+became 1,552). A first merging script deleted the spare cells and nets
+through the database alone, and the floorplan step then crashed in
+write_sdc (signal 11) on the net of a tie that drives a scan_out port; the
+committed ``flow/tie_share.tcl`` leaves such ties alone and edits through
+the timer's network commands (trial t10, section 7). The wire spans of section 2 are the
 half perimeters of each net's pins, not routed lengths.

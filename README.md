@@ -52,10 +52,11 @@ database (run w01, byte for byte r10's `6_final.odb`): the clock tree is
 access energy out (a `tool:` row; the configuration now adds the counted
 0.603 mW, which makes release 1.1 48.18 mW). The flow of the present commit
 builds the tree with buf_4 leaves and no dummy loads, sizes its buffers to
-their loads, and gives the scan enable tree smaller buffers. Trials at the
-clock tree stage and global route judged these changes (tree estimate 25.9
-to 15.5 mW, cell area after the tree 2,593,473 to 2,485,153 um2, no
-overflow, setup and hold at global route as good as release 1.1's). The
+their loads, gives the scan enable tree smaller buffers, and shares each
+tie cell among up to eight pins. Trials at the clock tree stage and global
+route judged these changes (tree estimate 25.9 to 15.5 mW; cell area at
+global route 2,603,530 to 2,483,703 um2; no overflow; setup at global
+route -0.100 ns against -0.238 ns for release 1.1's build). The
 closure run r12 that builds them has not been run yet, so release 1.1
 stays the signed-off release, and a sign-off run of the present commit on
 the r10 database misses the two goals.
@@ -99,7 +100,7 @@ Open:
 
 - Release 1.2: the closure run r12 of the present flow has not been run,
   and both goals stand missed by release 1.1. The trials estimate about
-  37.7 mW, under the power goal, and a cell area about 20,000 um2 over
+  37.7 mW, under the power goal, and a cell area about 10,000 um2 over
   its goal (runs/w01_power.rst, section 6).
 - Sign-off's power check leaves out the SRAM access energy that the
   Liberty gives under the macro's enable conditions (3.2 uW a macro
