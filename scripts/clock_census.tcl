@@ -61,7 +61,7 @@ if {[info exists ::env(CENSUS_VCD)] && $::env(CENSUS_VCD) ne ""} {
 }
 
 # -----------------------------------------------------------------------------
-# Helpers
+# Net, pin and power queries
 # -----------------------------------------------------------------------------
 
 # Half perimeter of a net's pins, since the Tcl interface gives a routed
