@@ -90,6 +90,13 @@ t01   75376f5  global route       -0.257  -2.3    .       0         .     6.45 (
 t06   75376f5  global route       -0.199  -2.1    .       0         .     6.45 (die)  .
 t09   2062a2f  global route       -0.201  -2.3    .       0         .     6.45 (die)  .
 t10   045dcaa  global route       -0.100  -0.4    .       0         .     6.45 (die)  .
+r12g  8873fb7  global route       -0.100  -0.5    .       0         .     6.45 (die)  91,413
+r12a  8873fb7  repair, round 1    -0.415  -4.1    -0.038  .         0     6.45 (die)  91,413
+r12e  8873fb7  repair, round 2    -0.292  -1.0    -0.009  .         0     6.45 (die)  91,413
+r12c  8873fb7  repair, round 3    +0.124  0       -0.003  .         0     6.45 (die)  91,413
+r12s  8873fb7  sign-off (chain)   +0.123  0       -0.002  0         0     6.45 (die)  91,413
+t13   8873fb7+ global route       -0.100  -2.3    +0.041  0         .     6.45 (die)  .
+t14   8873fb7+ global route       -0.193  -5.3    +0.038  0         .     6.45 (die)  91,413
 ====  =======  =================  ======  ======  ======  ========  ====  ==========  ======
 
 2. Records
@@ -186,5 +193,15 @@ arguments on make's command line; t06 adds ``flow/clock_sizing.tcl`` and
 t09 the flow of commit ``2062a2f`` as committed; t10 is the flow of
 ``045dcaa`` from synthesis at 12 threads. Their WNS and TNS are
 those of the global route repair's last pass.
+Run r12 (``r12_closure.rst``) is the first closure run of release 1.2,
+``make signoff`` of commit ``8873fb7`` from a fresh clone with an empty
+build/ at 12 threads; its ``5_1_grt.odb`` equals t10's. Rows r12a, r12e and
+r12c are its repair rounds' extractions before each round's repair, and
+r12s its own sign-off run. Trials t13 and t14 run the flow of the commit
+that follows r12's record, uncommitted at the time (8873fb7+): t13 the
+global route stage with ``flow/recover_power.tcl`` on t10's clock tree
+database, t14 the same flow with the SRAM ties left alone, from r12's
+synthesis, both at 3 threads; their WNS and TNS are those of the end of
+the global route stage, after the power recovery.
 The placement repair of p05r is a full repair_timing; p02r, p03r and p04r used six
 passes without pin swaps, and a full repair of p04 gave -0.526 ns.

@@ -5,14 +5,16 @@
 
 """Sign-off's power of each instance, summed by cell group.
 
-    power_groups.py POWER_DIR [--sram sram.tsv] [--macro-mw MW]
+    power_groups.py POWER_DIR [--sram sram.tsv] [--macro-mw MW] [--cells LIST]
 
 POWER_DIR is sign-off's power folder (instances.tsv, clocks.log). The
 clocks.log GROUP lines mark the clock network and the sequential cells; the
 rest is split by cell name. With --sram (scripts/activity_count.sh), the
 SRAM row also gives the workload's access power, and with --macro-mw the
 part of each macro's power that the configuration adds (power.macro_mw) is
-shown apart from the instance table's (which leaves it out).
+shown apart from the instance table's (which leaves it out). With --cells
+(scripts/cell_list.tcl on the same database), each group's cell area is
+given too; every instance of the power table must be in the list.
 """
 
 import argparse
@@ -42,7 +44,19 @@ def main():
     parser.add_argument("power_dir")
     parser.add_argument("--sram")
     parser.add_argument("--macro-mw", type=float, default=0.0)
+    parser.add_argument("--cells")
     args = parser.parse_args()
+
+    areas = None
+    if args.cells:
+        areas = {}
+        with open(args.cells) as handle:
+            for line in handle:
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) != 3:
+                    sys.exit(f"power_groups: unparsed line in {args.cells}: {line!r}")
+                # The database escapes brackets in hierarchical names
+                areas[fields[0].replace("\\", "")] = float(fields[2])
 
     folder = Path(args.power_dir)
     groups = {}
@@ -57,6 +71,7 @@ def main():
         sys.exit("power_groups: clocks.log has no GROUP lines")
 
     totals = collections.defaultdict(lambda: [0, 0.0])
+    area = collections.defaultdict(float)
     buffers = collections.defaultdict(lambda: [0, 0.0])
     with open(folder / "instances.tsv") as handle:
         reader = csv.DictReader(handle, delimiter="\t")
@@ -79,13 +94,20 @@ def main():
                 group = "logic"
             totals[group][0] += 1
             totals[group][1] += watts
+            if areas is not None:
+                if name not in areas:
+                    sys.exit(f"power_groups: {name} is not in {args.cells}")
+                area[group] += areas[name]
     total = sum(watts for _, watts in totals.values())
 
-    print(f"{'group':36} {'cells':>8} {'mW':>8} {'share':>7}")
+    area_head = f" {'area um2':>10}" if areas is not None else ""
+    print(f"{'group':36} {'cells':>8} {'mW':>8} {'share':>7}{area_head}")
     for group in ORDER:
         count, watts = totals.get(group, [0, 0.0])
-        print(f"{group:36} {count:>8} {watts * 1e3:>8.3f} {100 * watts / total:>6.1f}%")
-    print(f"{'total':36} {sum(c for c, _ in totals.values()):>8} {total * 1e3:>8.3f}")
+        area_text = f" {area[group]:>10.0f}" if areas is not None else ""
+        print(f"{group:36} {count:>8} {watts * 1e3:>8.3f} {100 * watts / total:>6.1f}%{area_text}")
+    area_text = f" {sum(area.values()):>18.0f}" if areas is not None else ""
+    print(f"{'total':36} {sum(c for c, _ in totals.values()):>8} {total * 1e3:>8.3f}{area_text}")
     print()
     print("clock tree cells by master")
     for cell, (count, watts) in sorted(buffers.items(), key=lambda item: -item[1][1]):

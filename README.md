@@ -42,28 +42,38 @@ merge step writes (`scripts/gds_compare.py`); its chain passed every step
 unattended, its own `signoff run --record` included (`SIGNOFF PASS`, the
 same figures, a record equal to the committed one).
 
-Work on release 1.2 has begun: the same function, outline, pins and
+Work on release 1.2 goes on: the same function, outline, pins and
 limits at 15% less power and 5% less cell area, as two goals in
 signoff/sce.toml (power on the workload at typical at most 40.9 mW with the
 SRAM accesses counted, cell area at most 2,480,000 um2). Record w01
-(runs/w01_power.rst) divides release 1.1's power on a rebuild of its
-database (run w01, byte for byte r10's `6_final.odb`): the clock tree is
-58% of it and the registers' clock pins 37%, and sign-off leaves the SRAM
-access energy out (a `tool:` row; the configuration now adds the counted
-0.603 mW, which makes release 1.1 48.18 mW). The flow of the present commit
-builds the tree with buf_4 leaves and no dummy loads, sizes its buffers to
-their loads, gives the scan enable tree smaller buffers, and shares each
-tie cell among up to eight pins. Trials at the clock tree stage and global
-route judged these changes (tree estimate 25.9 to 15.5 mW; cell area at
-global route 2,603,530 to 2,483,703 um2; no overflow; setup at global
-route -0.100 ns against -0.238 ns for release 1.1's build). The
-closure run r12 that builds them has not been run yet, so release 1.1
-stays the signed-off release, and a sign-off run of the present commit on
-the r10 database misses the two goals.
+(runs/w01_power.rst) divides release 1.1's power: the clock tree is 58% of
+it and the registers' clock pins 37%, and sign-off leaves the SRAM access
+energy out (a `tool:` row; the configuration adds the counted 0.603 mW,
+which makes release 1.1 48.18 mW). The first closure run of release 1.2,
+r12 (runs/r12_closure.rst, `make signoff` from a fresh clone of commit
+`8873fb7`, 12 threads), built the clock tree with buf_4 leaves and no dummy
+loads, with its buffers sized to their loads, a smaller scan enable tree
+and shared tie cells. Its sign-off (`SIGNOFF FAIL`, 24 passed) met the
+power goal at 38.24 mW and missed the area goal at 2,496,623 um2, and it
+failed on nine SRAM pins whose shared tie nets ran across the die (slew
+up to 2.49 ns), on 75 register clock pins over 150 ps at typical where
+the balancing step loaded buffers after their sizing, on one hold path
+at fast (-0.0017 ns), and on the views, which stopped on 12 far-sink clock
+buffers whose names the extraction could not map back.
+
+The present commit carries the second attempt, whose closure run (r13) has
+not been run: ties of SRAM pins are no longer shared, the far-sink clock
+buffers of the routed repair get names that the views' extraction can map,
+tree buffers whose loads slew too slowly after the balancing step are
+stepped up (flow/clock_slew.tcl), and a power recovery step after the global route repair makes the cells
+of paths with slack smaller (trial t14 at global route: 2,460,178 um2
+against r12's 2,483,703, no overflow, no slew miss, setup -0.193 ns).
+Release 1.1 stays the signed-off release.
 
 The figures below come from the runs named in the table (runs/runs.rst,
 runs/r10_closure.rst); they are those of commit `8a7e560` and the r10
-build, with the two goals of release 1.2 beside them.
+build, with the two goals of release 1.2 beside them, measured on
+release 1.1 and on run r12 (commit `8873fb7`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -93,15 +103,20 @@ build, with the two goals of release 1.2 beside them.
 | kit's extra DRC rules | clean | clean (862 rules, 0 markers, 10,279 s on 3 jobs) | r10 (`signoff/sce_drc_extra.toml`, runs/r10_drc_extra.txt) |
 | cross-kit result words, workload | identical | 484 of 484 identical in value and cycle (also at `8a7e560`) | r10 (`make crosskit`) |
 | sky130 reference: cells, setup at ss_100C_1v60 (synthesized netlist) | ceiling 64,000 | 81,368 (20,721 flops), -1.036 ns | k03; same at `8a7e560` |
-| power on the workload at typical, SRAM accesses counted (release 1.2 goal) | <= 40.9 mW | 48.18 mW (47.57 by sign-off, 0.603 counted SRAM accesses); missed | w01 (`make power-census`) |
-| cell area (release 1.2 goal) | <= 2,480,000 um2 | 2,609,967 um2; missed | r10r, w01 |
+| power on the workload at typical, SRAM accesses counted (release 1.2 goal) | <= 40.9 mW | release 1.1: 48.18 mW (47.57 by sign-off, 0.603 counted SRAM accesses), missed; r12: 38.24 mW, met | w01 (`make power-census`), r12 |
+| cell area (release 1.2 goal) | <= 2,480,000 um2 | release 1.1: 2,609,967 um2, missed; r12: 2,496,623 um2, missed | r10r, w01, r12 |
 
 Open:
 
-- Release 1.2: the closure run r12 of the present flow has not been run,
-  and both goals stand missed by release 1.1. The trials estimate about
-  37.7 mW, under the power goal, and a cell area about 10,000 um2 over
-  its goal (runs/w01_power.rst, section 6).
+- Release 1.2: the first closure run r12 (commit `8873fb7`) met the power
+  goal but missed the area goal by 16,623 um2 and failed sign-off on SRAM
+  tie slews, clock pin slews, one hold path and the views
+  (runs/r12_closure.rst, section 5). The present commit carries the
+  second attempt (tie sharing without SRAM pins, far-sink buffer names,
+  clock buffers stepped up after balancing, power recovery after the
+  global route repair); its closure run r13 has not been run. The trial
+  to global route (t14) gives 2,460,178 um2, and r12's growth after that
+  stage would leave about 7,000 um2 under the goal.
 - Sign-off's power check leaves out the SRAM access energy that the
   Liberty gives under the macro's enable conditions (3.2 uW a macro
   against 75 uW counted); the row stays in signoff/pending as a `tool:`
