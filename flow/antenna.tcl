@@ -2,6 +2,10 @@
 # antenna.tcl    Antenna repair and timing on the global routes
 # =============================================================================
 
+# Cells on paths with slack are made smaller first, and the diodes then go
+# on the final nets
+source [file join [file dirname [info script]] recover_power.tcl]
+
 # A ratio margin of 30% leaves room for the detailed router's longer wires
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose

@@ -15,6 +15,7 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] clock_far.tcl]
 source [file join [file dirname [info script]] sram_clock.tcl]
+source [file join [file dirname [info script]] clock_slew.tcl]
 
 # -----------------------------------------------------------------------------
 # Timing repair

@@ -163,6 +163,11 @@ export PRE_GLOBAL_ROUTE_TCL  = flow/route.tcl
 export SKIP_ANTENNA_REPAIR   = 1
 export POST_GLOBAL_ROUTE_TCL = flow/antenna.tcl
 
+# Share of the paths with slack whose cells recover_power.tcl may make
+# smaller after the global route repair (antenna.tcl sources it). The flow's
+# RECOVER_POWER step stays off, since it stops on two corners.
+export SCE_RECOVER_POWER = 100
+
 # -----------------------------------------------------------------------------
 # Fill and GDS
 # -----------------------------------------------------------------------------

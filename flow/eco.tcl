@@ -186,7 +186,13 @@ proc split_far_clock_sinks {block reach limit} {
             lappend pins $pin
         }
         set location [list [expr {$sx / [llength $slow] / $dbu}] [expr {$sy / [llength $slow] / $dbu}]]
-        set name "[$net getName]_far"
+        # insert_buffer puts the new net and buffer in the loads' module and
+        # adds that module's path to the name. A net of another module (the
+        # delay nets of the balancing step, in run r12) then gave names with
+        # two paths, which the views' extraction could not map back (12
+        # drivers without parasitics), so only the last part of the name is
+        # given.
+        set name "[lindex [split [$net getName] /] end]_far"
         insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
             -buffer_name ${name}_buf -net_name $name
         # insert_buffer appends a number to the names it is given

@@ -107,7 +107,7 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/clock.tcl flow/clock_fanout.tcl flow/clock_sizing.tcl flow/sram_clock.tcl \
                             flow/clock_balance.tcl flow/clock_far.tcl flow/scan_enable.tcl flow/sram_hold.tcl \
-                            flow/clock_repair.tcl $(FLOW_SDC)
+                            flow/clock_repair.tcl flow/clock_slew.tcl $(FLOW_SDC)
 	$(ORFS) do-4_1_cts do-4_cts
 
 # -----------------------------------------------------------------------------
@@ -120,7 +120,7 @@ eco: $(FLOW_RESULTS)/5_4_eco.odb
 
 final: $(FLOW_RESULTS)/6_final.gds
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/route.tcl flow/antenna.tcl flow/sram_hold.tcl
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/route.tcl flow/antenna.tcl flow/sram_hold.tcl flow/recover_power.tcl
 	$(ORFS_ROUTE) do-5_1_grt
 
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb

@@ -9,6 +9,15 @@
 # the Liberty fanout limit, and each group keeps one cell. Placement then
 # puts that cell among its loads. The edits go through the timer's network
 # commands, since cells deleted in the database alone crash write_sdc.
+proc drives_block {net} {
+    foreach load [$net getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc share_ties {master_name limit} {
     set block [ord::get_db_block]
     set ties {}
@@ -21,8 +30,11 @@ proc share_ties {master_name limit} {
             if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
                 continue
             }
-            # Ties that drive a port (scan_out before stitching) stay
-            if {[llength [[$iterm getNet] getBTerms]]} {
+            # Ties that drive a port (scan_out before stitching) stay, and
+            # so do those of SRAM pins: grouped with pins elsewhere by name,
+            # a tie drove A_DLY or A_BIST_* across the die, at 1.0 to 2.5 ns
+            # of slew in run r12, which no repair mends on a constant net
+            if {[llength [[$iterm getNet] getBTerms]] || [drives_block [$iterm getNet]]} {
                 continue
             }
             lappend ties [$inst getName]
