@@ -304,6 +304,10 @@ the second attempt at the goals; it has not been run.
   times release 1.1's.
 - The strict antenna deck, the cross-kit comparison, the activity count
   and the power census of the chain had not ended when this record was
-  written.
+  written. Added after it: they all passed (strict antenna deck 2,831 s,
+  0 gates marked, none over a ratio of 220; cross-kit 484 words identical
+  in value, clk_pix cycle and clk_host cycle; activity 31 s; power census
+  201 s), and the chain ended with 21 steps passed and 2 failed (views
+  and signoff).
 - The 50 and 75 per cent figures of trial e03 come from earlier sessions
   of the same steps, not from the committed script.
