@@ -17,87 +17,96 @@ DRC are given once the run reaches the clock tree, global route and detailed
 route; the DRC figure is the router's own count before antenna repair. Cells exclude the
 synthesis buffers.
 
-====  =======  =================  ======  ======  ======  ========  ====  ==========  ======
-Run   Commit   Stage reached      WNS     TNS     Hold    Overflow  DRC   Area mm2    Cells
-====  =======  =================  ======  ======  ======  ========  ====  ==========  ======
-s01   fd96c8b  synthesis          .       .       .       .         .     3.21        97,742
-p01   579ce4a  global placement   -1.918  -128.6  .       .         .     5.99 (die)  94,187
-s02   752d28d  synthesis (booth)  .       .       .       .         .     2.83        90,414
-p02   e3a4c4e  global placement   -2.895  -255.2  .       .         .     5.94 (die)  88,234
-p02r  e3a4c4e  placement repair   -1.485  -35.8   .       .         .     5.94 (die)  88,234
-p03   17f1a63  global placement   -1.452  -62.5   .       .         .     6.12 (die)  85,580
-p03r  17f1a63  placement repair   -0.966  -19.1   .       .         .     6.12 (die)  85,580
-p04   ab09db8  global placement   -1.832  -40.1   .       .         .     6.24 (die)  86,572
-p04r  ab09db8  placement repair   -0.625  -0.6    .       .         .     6.24 (die)  86,572
-p05   9f3ca0f  global placement   -4.885  -130.0  .       .         .     6.31 (die)  89,800
-p05r  9f3ca0f  placement repair   -0.136  -0.2    .       .         .     6.31 (die)  89,800
-r01c  b2f88ca  clock tree repair  -0.590  -30.2   0.050   .         .     6.31 (die)  89,800
-r01g  b2f88ca  global route       -1.335  -156.4  -0.017  0         .     6.31 (die)  89,800
-r01d  b2f88ca  detailed route     .       .       .       .         0     6.31 (die)  89,800
-p06   b785bec  global placement   -0.938  -6.45   .       .         .     6.31 (die)  89,800
-r01f  bb45c02  sign-off (trial)   -0.776  .       -0.028  0         0     6.31 (die)  89,800
-r02p  b785bec  global placement   -0.069  -0.07   .       .         .     6.45 (die)  90,928
-r02c  b785bec  clock tree repair  -0.118  -0.3    0.050   .         .     6.45 (die)  90,928
-r02g  b785bec  global route       -0.245  -1.86   0.049   0         .     6.45 (die)  90,928
-r02d  b785bec  detailed route     .       .       .       0         0     6.45 (die)  90,928
-r02e  5729451  repair (stopped)   +0.018  0.0     .       .         1.1M  6.45 (die)  90,928
-r02f  3227fc6  repair, rerouted   -0.190  -0.81   +0.006  0         0     6.45 (die)  90,928
-r02s  1fb2f02  sign-off           -1.594  -4.51   -0.057  0         0     6.45 (die)  90,928
-r03a  384dff2  repair, round 1    +0.001  0.0     +0.022  .         0     6.45 (die)  90,928
-r03b  384dff2  repair, round 2    .       .       .       .         0     6.45 (die)  90,928
-r03s  ef9ccab  sign-off           +0.050  0.0     +0.030  0         0     6.45 (die)  90,928
-r05p  7e4b1f7  global placement   -0.134  -0.20   .       .         .     6.45 (die)  91,413
-r05c  7e4b1f7  clock tree repair  -0.210  .       0.000   .         .     6.45 (die)  91,413
-r05g  7e4b1f7  global route       -0.237  -1.0    0.050   0         .     6.45 (die)  91,413
-r05d  7e4b1f7  detailed route     .       .       .       0         0     6.45 (die)  91,413
-r05a  7e4b1f7  repair, round 1    -0.413  -0.85   +0.001  .         0     6.45 (die)  91,413
-r05b  7e4b1f7  repair, round 2    -1.140  -11.2   +0.020  .         0     6.45 (die)  91,413
-r05e  7e4b1f7  repair, round 3    -0.303  -1.56   +0.030  .         0     6.45 (die)  91,413
-r05f  fae7904  repair, round 4    -0.496  -2.71   +0.030  .         0     6.45 (die)  91,413
-r05s  510a5f8  sign-off timing    -0.064  -0.064  +0.030  0         0     6.45 (die)  91,413
-r06c  00547f9  clock tree repair  -0.20   .       0.050   .         .     6.45 (die)  91,413
-r06g  00547f9  global route       -0.238  -2.36   0.038   0         .     6.45 (die)  91,413
-r06d  00547f9  detailed route     .       .       .       0         0     6.45 (die)  91,413
-r06a  00547f9  repair, round 1    -0.822  -11.3   -0.038  .         0     6.45 (die)  91,413
-r06e  00547f9  repair, round 2    -0.305  -0.46   +0.026  .         0     6.45 (die)  91,413
-r06s  df64e34  sign-off timing    +0.035  0       +0.026  0         0     6.45 (die)  91,413
-r06b  0f9f070  repair, round 2    +0.059  0       +0.016  .         0     6.45 (die)  91,413
-f02a  248d312  fill keepout       -0.048  -0.081  .       .         .     6.45 (die)  91,413
-f02b  81c51f7  fill keepout       +0.003  0       .       .         .     6.45 (die)  91,413
-r07a  81c51f7  repair, round 1    -0.822  -11.3   -0.038  .         0     6.45 (die)  91,413
-r07e  81c51f7  repair, round 2    -0.271  -1.83   -0.030  .         0     6.45 (die)  91,413
-r07s  5e4ba6b  sign-off (full)    +0.041  0       +0.017  0         0     6.45 (die)  91,413
-r07r  5ca9995  sign-off release   +0.041  0       +0.017  0         0     6.45 (die)  91,413
-f03   32e54db  fill keepout 3 um  -0.206  -0.596  .       .         .     6.45 (die)  91,413
-e01   8886ec3  slow drivers est.  +0.061  0       .       .         .     6.45 (die)  91,413
-e01r  8886ec3  repair, round 1    +0.077  0       +0.030  .         0     6.45 (die)  91,413
-r08a  8886ec3  repair, round 1    -0.822  -11.3   -0.038  .         0     6.45 (die)  91,413
-r08e  8886ec3  repair, round 2    +0.019  0       -0.030  .         0     6.45 (die)  91,413
-r08r  37a10c2  sign-off release   -0.066  -0.066  +0.015  0         0     6.45 (die)  91,413
-r09c  a62d210  repair, round 3    -0.066  -0.066  +0.015  .         0     6.45 (die)  91,413
-r09s  e00369f  sign-off (full)    +0.010  0       +0.017  0         0     6.45 (die)  91,413
-r09r  c1529fa  sign-off release   +0.010  0       +0.017  0         0     6.45 (die)  91,413
-e02   2329e79  no-size buffers    +0.073  0       .       .         .     6.45 (die)  91,413
-e02r  2329e79  repair, round 1    +0.106  0       +0.030  .         .     6.45 (die)  91,413
-r10a  2329e79  repair, round 1    -0.822  -11.3   -0.038  .         0     6.45 (die)  91,413
-r10e  2329e79  repair, round 2    +0.042  0       -0.030  .         0     6.45 (die)  91,413
-r10c  2329e79  repair, round 3    +0.094  0       +0.015  .         0     6.45 (die)  91,413
-r10r  8a7e560  sign-off release   +0.094  0       +0.015  0         0     6.45 (die)  91,413
-r10s  8a7e560  sign-off record    +0.094  0       +0.015  0         0     6.45 (die)  91,413
-r11s  fec74db  sign-off record    +0.094  0       +0.015  0         0     6.45 (die)  91,413
-w01   75376f5  GDS (rebuild)      .       .       .       0         0     6.45 (die)  91,413
-t01   75376f5  global route       -0.257  -2.3    .       0         .     6.45 (die)  .
-t06   75376f5  global route       -0.199  -2.1    .       0         .     6.45 (die)  .
-t09   2062a2f  global route       -0.201  -2.3    .       0         .     6.45 (die)  .
-t10   045dcaa  global route       -0.100  -0.4    .       0         .     6.45 (die)  .
-r12g  8873fb7  global route       -0.100  -0.5    .       0         .     6.45 (die)  91,413
-r12a  8873fb7  repair, round 1    -0.415  -4.1    -0.038  .         0     6.45 (die)  91,413
-r12e  8873fb7  repair, round 2    -0.292  -1.0    -0.009  .         0     6.45 (die)  91,413
-r12c  8873fb7  repair, round 3    +0.124  0       -0.003  .         0     6.45 (die)  91,413
-r12s  8873fb7  sign-off (chain)   +0.123  0       -0.002  0         0     6.45 (die)  91,413
-t13   8873fb7+ global route       -0.100  -2.3    +0.041  0         .     6.45 (die)  .
-t14   8873fb7+ global route       -0.193  -5.3    +0.038  0         .     6.45 (die)  91,413
-====  =======  =================  ======  ======  ======  ========  ====  ==========  ======
+====  ========  =================  ======  ======  ======  ========  ====  ==========  ======
+Run   Commit    Stage reached      WNS     TNS     Hold    Overflow  DRC   Area mm2    Cells
+====  ========  =================  ======  ======  ======  ========  ====  ==========  ======
+s01   fd96c8b   synthesis          .       .       .       .         .     3.21        97,742
+p01   579ce4a   global placement   -1.918  -128.6  .       .         .     5.99 (die)  94,187
+s02   752d28d   synthesis (booth)  .       .       .       .         .     2.83        90,414
+p02   e3a4c4e   global placement   -2.895  -255.2  .       .         .     5.94 (die)  88,234
+p02r  e3a4c4e   placement repair   -1.485  -35.8   .       .         .     5.94 (die)  88,234
+p03   17f1a63   global placement   -1.452  -62.5   .       .         .     6.12 (die)  85,580
+p03r  17f1a63   placement repair   -0.966  -19.1   .       .         .     6.12 (die)  85,580
+p04   ab09db8   global placement   -1.832  -40.1   .       .         .     6.24 (die)  86,572
+p04r  ab09db8   placement repair   -0.625  -0.6    .       .         .     6.24 (die)  86,572
+p05   9f3ca0f   global placement   -4.885  -130.0  .       .         .     6.31 (die)  89,800
+p05r  9f3ca0f   placement repair   -0.136  -0.2    .       .         .     6.31 (die)  89,800
+r01c  b2f88ca   clock tree repair  -0.590  -30.2   0.050   .         .     6.31 (die)  89,800
+r01g  b2f88ca   global route       -1.335  -156.4  -0.017  0         .     6.31 (die)  89,800
+r01d  b2f88ca   detailed route     .       .       .       .         0     6.31 (die)  89,800
+p06   b785bec   global placement   -0.938  -6.45   .       .         .     6.31 (die)  89,800
+r01f  bb45c02   sign-off (trial)   -0.776  .       -0.028  0         0     6.31 (die)  89,800
+r02p  b785bec   global placement   -0.069  -0.07   .       .         .     6.45 (die)  90,928
+r02c  b785bec   clock tree repair  -0.118  -0.3    0.050   .         .     6.45 (die)  90,928
+r02g  b785bec   global route       -0.245  -1.86   0.049   0         .     6.45 (die)  90,928
+r02d  b785bec   detailed route     .       .       .       0         0     6.45 (die)  90,928
+r02e  5729451   repair (stopped)   +0.018  0.0     .       .         1.1M  6.45 (die)  90,928
+r02f  3227fc6   repair, rerouted   -0.190  -0.81   +0.006  0         0     6.45 (die)  90,928
+r02s  1fb2f02   sign-off           -1.594  -4.51   -0.057  0         0     6.45 (die)  90,928
+r03a  384dff2   repair, round 1    +0.001  0.0     +0.022  .         0     6.45 (die)  90,928
+r03b  384dff2   repair, round 2    .       .       .       .         0     6.45 (die)  90,928
+r03s  ef9ccab   sign-off           +0.050  0.0     +0.030  0         0     6.45 (die)  90,928
+r05p  7e4b1f7   global placement   -0.134  -0.20   .       .         .     6.45 (die)  91,413
+r05c  7e4b1f7   clock tree repair  -0.210  .       0.000   .         .     6.45 (die)  91,413
+r05g  7e4b1f7   global route       -0.237  -1.0    0.050   0         .     6.45 (die)  91,413
+r05d  7e4b1f7   detailed route     .       .       .       0         0     6.45 (die)  91,413
+r05a  7e4b1f7   repair, round 1    -0.413  -0.85   +0.001  .         0     6.45 (die)  91,413
+r05b  7e4b1f7   repair, round 2    -1.140  -11.2   +0.020  .         0     6.45 (die)  91,413
+r05e  7e4b1f7   repair, round 3    -0.303  -1.56   +0.030  .         0     6.45 (die)  91,413
+r05f  fae7904   repair, round 4    -0.496  -2.71   +0.030  .         0     6.45 (die)  91,413
+r05s  510a5f8   sign-off timing    -0.064  -0.064  +0.030  0         0     6.45 (die)  91,413
+r06c  00547f9   clock tree repair  -0.20   .       0.050   .         .     6.45 (die)  91,413
+r06g  00547f9   global route       -0.238  -2.36   0.038   0         .     6.45 (die)  91,413
+r06d  00547f9   detailed route     .       .       .       0         0     6.45 (die)  91,413
+r06a  00547f9   repair, round 1    -0.822  -11.3   -0.038  .         0     6.45 (die)  91,413
+r06e  00547f9   repair, round 2    -0.305  -0.46   +0.026  .         0     6.45 (die)  91,413
+r06s  df64e34   sign-off timing    +0.035  0       +0.026  0         0     6.45 (die)  91,413
+r06b  0f9f070   repair, round 2    +0.059  0       +0.016  .         0     6.45 (die)  91,413
+f02a  248d312   fill keepout       -0.048  -0.081  .       .         .     6.45 (die)  91,413
+f02b  81c51f7   fill keepout       +0.003  0       .       .         .     6.45 (die)  91,413
+r07a  81c51f7   repair, round 1    -0.822  -11.3   -0.038  .         0     6.45 (die)  91,413
+r07e  81c51f7   repair, round 2    -0.271  -1.83   -0.030  .         0     6.45 (die)  91,413
+r07s  5e4ba6b   sign-off (full)    +0.041  0       +0.017  0         0     6.45 (die)  91,413
+r07r  5ca9995   sign-off release   +0.041  0       +0.017  0         0     6.45 (die)  91,413
+f03   32e54db   fill keepout 3 um  -0.206  -0.596  .       .         .     6.45 (die)  91,413
+e01   8886ec3   slow drivers est.  +0.061  0       .       .         .     6.45 (die)  91,413
+e01r  8886ec3   repair, round 1    +0.077  0       +0.030  .         0     6.45 (die)  91,413
+r08a  8886ec3   repair, round 1    -0.822  -11.3   -0.038  .         0     6.45 (die)  91,413
+r08e  8886ec3   repair, round 2    +0.019  0       -0.030  .         0     6.45 (die)  91,413
+r08r  37a10c2   sign-off release   -0.066  -0.066  +0.015  0         0     6.45 (die)  91,413
+r09c  a62d210   repair, round 3    -0.066  -0.066  +0.015  .         0     6.45 (die)  91,413
+r09s  e00369f   sign-off (full)    +0.010  0       +0.017  0         0     6.45 (die)  91,413
+r09r  c1529fa   sign-off release   +0.010  0       +0.017  0         0     6.45 (die)  91,413
+e02   2329e79   no-size buffers    +0.073  0       .       .         .     6.45 (die)  91,413
+e02r  2329e79   repair, round 1    +0.106  0       +0.030  .         .     6.45 (die)  91,413
+r10a  2329e79   repair, round 1    -0.822  -11.3   -0.038  .         0     6.45 (die)  91,413
+r10e  2329e79   repair, round 2    +0.042  0       -0.030  .         0     6.45 (die)  91,413
+r10c  2329e79   repair, round 3    +0.094  0       +0.015  .         0     6.45 (die)  91,413
+r10r  8a7e560   sign-off release   +0.094  0       +0.015  0         0     6.45 (die)  91,413
+r10s  8a7e560   sign-off record    +0.094  0       +0.015  0         0     6.45 (die)  91,413
+r11s  fec74db   sign-off record    +0.094  0       +0.015  0         0     6.45 (die)  91,413
+w01   75376f5   GDS (rebuild)      .       .       .       0         0     6.45 (die)  91,413
+t01   75376f5   global route       -0.257  -2.3    .       0         .     6.45 (die)  .
+t06   75376f5   global route       -0.199  -2.1    .       0         .     6.45 (die)  .
+t09   2062a2f   global route       -0.201  -2.3    .       0         .     6.45 (die)  .
+t10   045dcaa   global route       -0.100  -0.4    .       0         .     6.45 (die)  .
+r12g  8873fb7   global route       -0.100  -0.5    .       0         .     6.45 (die)  91,413
+r12a  8873fb7   repair, round 1    -0.415  -4.1    -0.038  .         0     6.45 (die)  91,413
+r12e  8873fb7   repair, round 2    -0.292  -1.0    -0.009  .         0     6.45 (die)  91,413
+r12c  8873fb7   repair, round 3    +0.124  0       -0.003  .         0     6.45 (die)  91,413
+r12s  8873fb7   sign-off (chain)   +0.123  0       -0.002  0         0     6.45 (die)  91,413
+t13   8873fb7+  global route       -0.100  -2.3    +0.041  0         .     6.45 (die)  .
+t14   8873fb7+  global route       -0.193  -5.3    +0.038  0         .     6.45 (die)  91,413
+r13g  004481d   global route       -0.177  -1.7    +0.033  0         .     6.45 (die)  91,413
+r13a  004481d   repair, round 1    -0.619  -2.3    -0.054  .         0     6.45 (die)  91,413
+r13e  004481d   repair, round 2    -0.029  -0.1    +0.005  .         0     6.45 (die)  91,413
+r13c  004481d   repair, round 3    +0.079  0       +0.023  .         0     6.45 (die)  91,413
+r13s  004481d   sign-off (chain)   +0.105  0       +0.019  0         0     6.45 (die)  91,413
+r13r  e45216b   release            +0.105  0       +0.019  0         0     6.45 (die)  91,413
+t15   004481d+  repair, round 4    +0.125  0       +0.004  .         0     6.45 (die)  91,413
+t16   004481d+  global route       -1.966  -63.7   +0.038  0         .     6.45 (die)  91,413
+t17   004481d+  global route       -0.222  -4.8    +0.038  0         .     6.45 (die)  91,413
+====  ========  =================  ======  ======  ======  ========  ====  ==========  ======
 
 2. Records
 ==========
@@ -203,5 +212,18 @@ global route stage with ``flow/recover_power.tcl`` on t10's clock tree
 database, t14 the same flow with the SRAM ties left alone, from r12's
 synthesis, both at 3 threads; their WNS and TNS are those of the end of
 the global route stage, after the power recovery.
+Run r13 (``r13_closure.rst``) is the second closure run of release 1.2,
+``make signoff`` of commit ``004481d`` from a fresh clone with an empty
+build/ at 12 threads. Rows r13a, r13e and r13c are its repair rounds'
+extractions before each round's repair, r13s its own sign-off run (views
+not yet committed), and r13r the release run on its build at commit
+``e45216b``, with its views committed. Release 1.2 is r13. Trials t15 to
+t17 run the flow of ``004481d`` with the changes of ``a3_flow.patch``,
+uncommitted, at 3 threads beside r13: t15 a fourth repair round on r12's
+``5_4_eco.odb`` (the row gives the extraction after it), t16 the shared
+SRAM ties from r12's synthesis to global route, and t17 t16's clock tree
+database through the global route stage with a setup repair in each
+antenna pass; their WNS and TNS are those of the end of the global route
+stage.
 The placement repair of p05r is a full repair_timing; p02r, p03r and p04r used six
 passes without pin swaps, and a full repair of p04 gave -0.526 ns.

@@ -1,16 +1,16 @@
 name,figure,value
 sce,bench_pass_tail_cycles,6686
 sce,bench_window_cycles,3454
-sce,cell_area_um2,2.60997e+06
+sce,cell_area_um2,2.47583e+06
 sce,core_area_um2,6.35297e+06
 sce,die_area_um2,6.45236e+06
-sce,excepted_endpoints,40782
+sce,excepted_endpoints,40792
 sce,exceptions,10
-sce,hold_slack_ns,0.015099
+sce,hold_slack_ns,0.019234
 sce,max_delays_ns,48.47
 sce,period_ns,8.47
-sce,power_mw,47.5743
-sce,setup_slack_ns,0.093742
+sce,power_mw,36.9931
+sce,setup_slack_ns,0.104996
 sce,synth_cells,112713
-sce,timed_endpoints,144528
-sce,wire_length_um,8.52187e+06
+sce,timed_endpoints,144533
+sce,wire_length_um,8.50461e+06
