@@ -16,16 +16,19 @@ supply pins are straps on TopMetal1, and TopMetal2 is left to the chip.
 
 Every figure in this document names the run that made it, mostly in a Run
 column of its table. Runs are those of the run table (SCE runs, section 1).
-Release 1.1 of the block is the database of run r10, the closure run
-(``make signoff`` from a fresh clone with an empty build/). Sign-off of
-r10 ends in SIGNOFF PASS (runs r10r and r10s, section 11), every own check
-of its chain passes, the fill's cost in timing among them (section 9), and
-the views in ``views/`` are those of run r10. The kit's extra DRC rules,
-which sign-off leaves out, passed on the r10 GDS in a separate run (section
-9). Release 1.0 was the database of
-run r09 (section 11). The die, pins and supply straps are those of run
-r02, which later runs keep; figures of sections 2 and 4 that name runs r02
-and r03 were not measured again on r10 unless a row says so.
+Release 1.2 of the block is the database of run r13, the closure run
+(``make signoff`` from a fresh clone of commit ``004481d`` with an empty
+build/). Its release run (run r13r, commit ``e45216b``) ends in SIGNOFF
+PASS (section 11), every own check of its chain passes, the fill's cost in
+timing among them (section 9), and the views in ``views/`` are those of
+run r13. The kit's extra DRC rules, which sign-off leaves out, have not
+run on the r13 GDS (section 9). Release 1.2 has the function, die, pins,
+SRAM rows, supply straps and hand-off ports of release 1.1 (run r10) at
+less power and cell area. Release 1.1 was the database of run r10, and
+release 1.0 that of run r09 (section 11). The die, pins and supply straps
+are those of run r02, which later runs keep; figures of sections 2 and 4
+that name runs r02 and r03 were not measured again on r13 unless a row
+says so.
 
 The outline is given in the following table.
 
@@ -37,7 +40,8 @@ core                     7.68 7.56 to 5,360.16 x 1,194.48 um         r02
 SRAM macros              8 x RM_IHPSG13_1P_512x64_c2_bm_bist         r02
 signal routing layers    Metal2 to Metal5 (Metal1 inside cells)      r02s
 supply pin layer         TopMetal1                                   r02s
-power on the workload    47.6 mW at typ_1p20V_25C                    r10r
+power on the workload    36.99 mW at typ_1p20V_25C, SRAM accesses     r13r
+                         counted (release 1.1: 48.18 mW)
 =======================  ==========================================  =====
 
 2. Pins
@@ -146,17 +150,17 @@ over its whole pin shape, at the power of the testbench workload.
 =====  ===========  ======  ================================  =====
 Net    Drop         mV      Power                             Run
 =====  ===========  ======  ================================  =====
-VDD    0.120%       1.44    47.6 mW, workload, typ_1p20V_25C  r10r
-VSS    0.127%       1.52    47.6 mW, workload, typ_1p20V_25C  r10r
+VDD    0.115%       1.38    37.0 mW, workload, typ_1p20V_25C  r13r
+VSS    0.111%       1.33    37.0 mW, workload, typ_1p20V_25C  r13r
 =====  ===========  ======  ================================  =====
 
 The limit of 2.5% (30 mV of 1.2 V on each rail) applies at the cells, so the
 block's own drop adds to the drop of the chip's grid up to the straps. With
-the figures of run r10 the chip's grid can take up to 2.37% (28.5 mV) at the
+the figures of run r13 the chip's grid can take up to 2.38% (28.6 mV) at the
 straps. The chip must feed every strap along its length, because a strap fed
 only at its ends adds the drop along it (SCE strip-centering engine:
 specification, section 4.4). The block's drop scales with its current, and
-would be about 0.53% at the 200 mW that the specification took for the strap
+would be about 0.62% at the 200 mW that the specification took for the strap
 pitch.
 
 4. Clocks and port budgets
@@ -192,12 +196,14 @@ figures come from sign-off's own extraction and are the same in both modes.
 ========  ================  ===============  ================  =====
 Clock     slow_1p08V_125C   typ_1p20V_25C    fast_1p32V_m40C   Run
 ========  ================  ===============  ================  =====
-clk_pix   3.600 ns          2.360 ns         1.661 ns          r10r
-clk_host  2.385 ns          1.613 ns         1.151 ns          r10r
+clk_pix   3.545 ns          2.295 ns         1.593 ns          r13r
+clk_host  2.193 ns          1.444 ns         1.006 ns          r13r
 ========  ================  ===============  ================  =====
 
-The flow's own clock report (``make clock-report``) reads 3.680 ns and 2.412
-ns at the slow corner on the flow's extraction (run r10). The ratio of the
+The flow's own clock report (``make clock-report``) reads 3.619 ns and 2.222
+ns at the slow corner on the flow's extraction (run r13). Release 1.1 had
+3.600 and 2.385 ns at slow (run r10r); a chip tree balanced to release
+1.1 must be balanced again. The ratio of the
 insertion delays between the corners differs from the chip tree's in general,
 so a balance made at one corner must be checked at the others.
 
@@ -208,8 +214,8 @@ table.
 ========  ================  ===============  ================  =========  =====
 Clock     slow_1p08V_125C   typ_1p20V_25C    fast_1p32V_m40C   Limit      Run
 ========  ================  ===============  ================  =========  =====
-clk_pix   0.142 ns          0.090 ns         0.072 ns          0.5 ns     r10r
-clk_host  0.071 ns          0.062 ns         0.054 ns          0.6 ns     r10r
+clk_pix   0.199 ns          0.124 ns         0.086 ns          0.5 ns     r13r
+clk_host  0.114 ns          0.077 ns         0.059 ns          0.6 ns     r13r
 ========  ================  ===============  ================  =========  =====
 
 4.3 Port budgets
@@ -391,25 +397,25 @@ bit 9 to tell which resets were applied.
 9. Layout state of the GDS
 ==========================
 
-The fill, antenna and deck state of the GDS of run r10 (release 1.1) is
+The fill, antenna and deck state of the GDS of run r13 (release 1.2) is
 given in the following table.
 
 ===================  ===================================================  =====
 Item                 State                                                Run
 ===================  ===================================================  =====
-filler cells         ``sg13g2_fill_1`` to ``sg13g2_fill_8`` in the rows   r10
-decap cells          none, since the kit's decap cells break M1.b         r10
-density fill         Metal1 to TopMetal1 (1 to 5 um shapes) and Activ;    r10
+filler cells         ``sg13g2_fill_1`` to ``sg13g2_fill_8`` in the rows   r13
+decap cells          none, since the kit's decap cells break M1.b         r13
+density fill         Metal1 to TopMetal1 (1 to 5 um shapes) and Activ;    r13
                      none on TopMetal2 (table below)
-TopMetal2            no shapes (``make check-tm2``)                       r10
-antenna check        0 nets break an antenna rule (sign-off)              r10r
-strict antenna deck  pass: 4 gates marked, worst ratio 200.5, none over   r10
-                     the accepted 220, no SRAM gate
-DRC                  clean in the kit's main rules (590 rules); the       r10r
+TopMetal2            no shapes (``make check-tm2``)                       r13
+antenna check        0 nets break an antenna rule (sign-off)              r13r
+strict antenna deck  pass: 4 gates marked, worst ratio 200.6, none over   r13
+                     the accepted 220
+DRC                  clean in the kit's main rules (590 rules); the       r13r
                      density rules were not run; the extra rules
-                     clean in a separate run (862 rules, below); SRAM
-                     macros as black boxes
-LVS                  clean: 354,915 instances, 120,899 nets, 128 ports;   r10r
+                     not run on the r13 GDS (below); SRAM macros as
+                     black boxes
+LVS                  clean: 364,475 instances, 118,672 nets, 128 ports;   r13r
                      SRAM macros as black boxes
 ===================  ===================================================  =====
 
@@ -425,42 +431,46 @@ the following table.
 =========  ===========  ============
 Layer      Fill shapes  Fill density
 =========  ===========  ============
-Metal1     226,302      8.26%
-Metal2     390,148      22.19%
-Metal3     288,281      19.13%
-Metal4     310,885      25.71%
-Metal5     326,601      31.42%
-TopMetal1  50,903       40.06%
+Metal1     241,544      8.71%
+Metal2     387,063      23.16%
+Metal3     282,530      19.90%
+Metal4     310,023      26.26%
+Metal5     318,932      31.10%
+TopMetal1  50,673       39.88%
 TopMetal2  none         none
 =========  ===========  ============
 
 Fill is left out within 1.5 um of the wires of nets on setup paths within
 0.6 ns of failing at slow, and on the layers above and below for those
-within 0.5 ns (34,343 shapes in r10, up to 0.82% of the die on a layer).
+within 0.5 ns (41,894 shapes in r13, up to 0.83% of the die on a layer).
 With an earlier fill of the same rules, the kit's density deck passed every
 metal from Metal1 to TopMetal1 (36 to 42%), Activ (36.1%) and GatPoly
 (23.2%) on the r03 database, in the global rules and in every 800 um
-window; it was not run on the r10 GDS. Sign-off leaves the kit's extra DRC
+window; it was not run on the r10 or r13 GDS. Sign-off leaves the kit's extra DRC
 rules out of the block's run, as a release of over 10,000 cells does. Their
 separate run (``signoff/sce_drc_extra.toml``, 862 rules with the main ones)
 passed on the r07 GDS with no marker (2 h 5 min), and on the r09 GDS of
 release 1.0 (sha256 7ddabcc8...ee16c9b7): 862 rules, no marker, 2 h 22
 min on 3 cores. On the r10 GDS of release 1.1 (sha256 7ec8f975...6ab9306f)
 it passed too: 862 rules, no marker, 2 h 51 min on 3 cores beside another
-layout run (runs/r10_drc_extra.txt). The chip should run the extra rules on
-its own GDS.
+layout run (runs/r10_drc_extra.txt). They have not run on the r13 GDS of
+release 1.2 (sha256 b678da8c...58d0d16e); the row ``own:drc_extra:r13``
+of signoff/pending holds that. The chip should run the extra rules on its
+own GDS.
 
 Neither the flow's extraction nor sign-off's sees the fill. Drawn as
 grounded metal (``make fill-timing``, an upper bound, since the fill
-floats), the fill takes setup at slow in the functional mode from +0.094 to
-+0.078 ns (r10): no endpoint fails, and the worst, ``gen_lane[0]
-cross_high[20]``, loses 0.016 ns. In release 1.0 (r09) the bound failed at
+floats), the fill takes setup at slow in the functional mode from +0.105 to
++0.043 ns (r13): no endpoint fails, and the worst, ``gen_lane[0]
+square_part[72]``, loses 0.062 ns (release 1.1, r10: +0.094 to +0.078 ns). In release 1.0 (r09) the bound failed at
 -0.057 ns on ``gen_lane[0] sin_x_part[64]``; the fourth attempt buffered
 that path's slow driver. The chip's own timing of the block with fill need
 not allow more than these figures.
 
 The strict antenna deck (the kit's deck that does not count a driver that
-only a higher metal joins) passes on the r10 GDS. The chip's antenna check
+only a higher metal joins) passes on the r13 GDS, with four gates at
+ratios of 200.2 to 200.6 (at 613.9, 284.0 to 286.8 um and 856.4, 477.0 to
+479.5 um). The chip's antenna check
 cannot see the gates behind the block's input pins, because OpenROAD's LEF
 abstract gives its pins no antenna areas. The chip should therefore place a
 diode on each net into the block or check its own GDS with the strict
@@ -484,16 +494,17 @@ netlist           gate-level Verilog of the final database
 SPEF              parasitics extracted from the final database
 ================  ======================================================
 
-The views in views/ are those of run r10, release 1.1 (flow commit
-``2329e79``). The checks of the views are given in the following table.
+The views in views/ are those of run r13, release 1.2 (flow commit
+``004481d``, views committed at ``e45216b``). The checks of the views are
+given in the following table.
 
 ==========================  ===============================================  ===================================
 Check                       Comparison                                       State
 ==========================  ===============================================  ===================================
-rebuilt (sign-off)          committed views against views built afresh,      r10r: pass, 9 of 9 items
+rebuilt (sign-off)          committed views against views built afresh,      r13r: pass, 9 of 9 items
                             Liberty figures within 1%
-pin check (own)             LEF pins against the pin-order file              r10: pass, 126 signal pins
-hand-off SDC (own)          hand-off SDC against the project's SDC, worst    r10: pass (``make views-compare``)
+pin check (own)             LEF pins against the pin-order file              r13: pass, 126 signal pins
+hand-off SDC (own)          hand-off SDC against the project's SDC, worst    r13: pass (``make views-compare``)
                             slack and 15 ports, each mode and corner
 ==========================  ===============================================  ===================================
 
@@ -509,70 +520,77 @@ values that a chip's derate does not reach. Their resets are optimistic in
 any case: the reset bound (``set_max_delay -ignore_clock_latency``) leaves
 out the clock latency that the model's reset checks fold in. The margin that
 a chip must add when it times the models, the largest model-minus-flat slack
-of the r10 database (``scripts/views_margin.py`` on ``build/views/compare.txt``),
+of the r13 database (``scripts/views_margin.py`` on ``build/views/compare.txt``),
 is given in the following table in ns. Positive figures are optimism of the
 model.
 
 ===============================  ===========  ===========  ===========
 Ports, check                     slow         typical      fast
 ===============================  ===========  ===========  ===========
-inputs (pix, host, scan), setup  0.269        0.167        0.107
-inputs, hold                     0.219        0.142        0.101
-outputs (host, scan), either     0.001        0.000        0.001
-``rst_pix_n``, ``rst_host_n``,   2.391 func,  1.596 func,  1.154 func,
-recovery (model's setup arc)     3.751 shift  2.459 shift  1.728 shift
+inputs (pix, host, scan), setup  0.237        0.151        0.103
+inputs, hold                     0.231        0.146        0.100
+outputs (host, scan), either     0.001        0.001        0.001
+``rst_pix_n``, ``rst_host_n``,   2.380 func,  1.547 func,  1.079 func,
+recovery (model's setup arc)     3.837 shift  2.459 shift  1.686 shift
 ===============================  ===========  ===========  ===========
 
 The same figures hold in both modes for the data ports. A chip that times
 the models with derates must therefore tighten its checks at the block's
 inputs by these margins, or time the block flat from ``sce.v`` and the SPEF
 files. The resets must be timed flat, or with the block's internal clock
-insertion (up to 3.75 ns at slow) added to their requirement. The models
+insertion (up to 3.84 ns at slow) added to their requirement. The models
 have no removal arc on the resets; sign-off times removal in the flat
-netlist (+0.340 ns at fast in r10r).
+netlist (+0.522 ns at fast in r13r; +0.340 ns in r10r).
 
 11. Sign-off state
 ==================
 
-Release 1.1 is the database of run r10, the closure run from a fresh
-clone with an empty build/. Its release run (run r10r, ``signoff run
---release`` with the r10 views committed, commit ``8a7e560``) ended in
-SIGNOFF PASS: 31 checks passed, lock compared, frozen, levels and faults
-not applicable. The record run on the same build and commit (run r10s,
-``signoff run --record``) ended in SIGNOFF PASS with the same figures (30
-checks passed; record not applicable, since that run writes it). Every own check of the r10 chain
-passed, the fill-timing bound among them. The figures are given in the
-following table.
+Release 1.2 is the database of run r13, the closure run from a fresh clone
+of commit ``004481d`` with an empty build/. Its release run (run r13r,
+``signoff run --release`` with the r13 views committed, commit
+``e45216b``) ended in SIGNOFF PASS: 30 checks passed, the goals and the
+record among them; lock, frozen, levels and faults not applicable (the
+lock is compared in the project's own checkout). The chain's own sign-off run on the same build
+before the views were committed (run r13s) failed only on the comparison
+with the views of release 1.1, and met both goals of release 1.2 (power on
+the workload at most 40.9 mW with the SRAM accesses counted, cell area at
+most 2,480,000 um2). Every own check of the r13 chain passed, the
+fill-timing bound among them. The figures of both releases are given in
+the following table.
 
-======================================  ==============================================
-Figure                                  r10r
-======================================  ==============================================
-setup WNS at slow, func / shift         +0.094 / +17.578 ns, TNS 0 in both modes
-setup WNS, func, typical / fast         +3.212 / +4.016 ns
-hold WNS, fast / typical / slow         +0.015 / +0.086 / +0.134 ns (both modes)
-slew, capacitance, fanout               no miss at any corner
-clock-pin slew at typical               121.1 ps (limit 150)
-IR drop                                 0.127% (VSS), 0.120% (VDD)
-DRC / LVS                               clean (main rules) / clean
-DRC, extra rules (separate run)         clean, 862 rules (runs/r10_drc_extra.txt)
-setup at slow with grounded fill        +0.078 ns (``make fill-timing``, r10)
-======================================  ==============================================
+======================================  ==========================================  ==========================================
+Figure                                  r13r (release 1.2)                          r10r (release 1.1)
+======================================  ==========================================  ==========================================
+setup WNS at slow, func / shift         +0.105 / +10.444 ns, TNS 0 in both modes    +0.094 / +17.578 ns, TNS 0 in both modes
+setup WNS, func, typical / fast         +3.226 / +3.989 ns                          +3.212 / +4.016 ns
+hold WNS, fast / typical / slow         +0.019 / +0.047 / +0.054 ns (both modes)    +0.015 / +0.086 / +0.134 ns (both modes)
+slew, capacitance, fanout               no miss at any corner                       no miss at any corner
+clock-pin slew at typical               117.5 ps (limit 150)                        121.1 ps (limit 150)
+power, workload, typical                36.99 mW (SRAM accesses counted)            47.57 mW (48.18 with the SRAM accesses)
+cell area / utilisation                 2,475,832 um2 / 57.87%                      2,609,967 um2 / 59.98%
+IR drop                                 0.111% (VSS), 0.115% (VDD)                  0.127% (VSS), 0.120% (VDD)
+DRC / LVS                               clean (main rules) / clean                  clean (main rules) / clean
+DRC, extra rules (separate run)         not run                                     clean, 862 rules (runs/r10_drc_extra.txt)
+setup at slow with grounded fill        +0.043 ns (``make fill-timing``, r13)       +0.078 ns (``make fill-timing``, r10)
+======================================  ==========================================  ==========================================
 
-A rebuild of commit ``fec74db`` from a fresh clone with an empty build/
+Release 1.1 is the database of run r10 (commit ``8a7e560``; runs r10r and
+r10s, SIGNOFF PASS). A rebuild of commit ``fec74db`` from a fresh clone with an empty build/
 (run r11) gave every database and view of r10 byte for byte; its GDS
 equals the release GDS record by record but for the dates of its BGNLIB
 and BGNSTR records, so its sha256 differs. A chip that checks the block's
 GDS by sha256 should take the release's file, or compare records with
 ``scripts/gds_compare.py``. The chain of r11 passed every step, its own
-sign-off step (SIGNOFF PASS, the figures above) included.
+sign-off step (SIGNOFF PASS, the figures of r10r above) included.
 
 Release 1.0 was the database of run r09 (the closure run r08 restarted
 from its third repair round; runs r09s and r09r, SIGNOFF PASS), whose
-fill-timing bound failed at -0.057 ns on one endpoint. Release 1.1
-replaces it; its die, pins, supply straps and hand-off ports are the same.
+fill-timing bound failed at -0.057 ns on one endpoint. Releases 1.1 and
+1.2 replace it; their die, pins, supply straps and hand-off ports are the
+same.
 
 Items that sign-off of the block does not judge, and which the chip must
 therefore take up, are the kit's density rules, the extra DRC rules on
-the chip's GDS (section 9), the fill's coupling in timing, up to 0.016 ns on
-the worst lane path at slow (section 9), and the margins of the timing
-models (section 10.1).
+the chip's GDS (section 9), the fill's coupling in timing, up to 0.062 ns on
+the worst lane path at slow in release 1.2 (section 9), and the margins of
+the timing models (section 10.1).
