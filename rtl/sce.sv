@@ -178,6 +178,7 @@ module sce
   logic               open_skip;
   logic               done_valid;
   logic [W_WIN-1:0]   done_window;
+  logic [WINDOWS-1:0] done_due;
   logic [WINDOWS-1:0] pending;
   logic               wr_valid;
   logic               wr_ready;
@@ -212,6 +213,7 @@ module sce
     .open_skip       (open_skip),
     .done_valid      (done_valid),
     .done_window     (done_window),
+    .done_due        (done_due),
     .wr_valid        (wr_valid),
     .wr_ready        (wr_ready),
     .wr_bank         (wr_bank),
@@ -252,6 +254,7 @@ module sce
     .open_skip         (open_skip),
     .done_valid        (done_valid),
     .done_window       (done_window),
+    .done_due          (done_due),
     .act_enable        (act_enable),
     .act_col_lo        (act_col_lo),
     .act_col_hi        (act_col_hi),

@@ -36,6 +36,7 @@ module sce_ingest
   output logic                          open_skip,
   output logic                          done_valid,
   output logic [W_WIN-1:0]              done_window,
+  output logic [WINDOWS-1:0]            done_due,
 
   // Store writes
   output logic                          wr_valid,
@@ -98,6 +99,9 @@ module sce_ingest
   logic              activate_wait;
 
   logic              take_sop;
+  logic              drained;
+  logic              sop_end_now;
+  logic              sop_end_late;
   logic              sol_like;
   logic              line_room;
   logic              start_line;
@@ -116,12 +120,18 @@ module sce_ingest
   assign taken         = take_sop || start_line || continue_line;
   assign eop_end       = in_valid && in_eop && (pass_open || take_sop);
 
+  // A pix_sop that finds its pass open ends that pass at once when nothing
+  // of it is left in the beat delay or the writer, as after the 128-cycle
+  // gap. Otherwise the end travels with the beat and activation waits for it.
+  assign sop_end_now  = take_sop && pass_open && drained;
+  assign sop_end_late = take_sop && pass_open && !drained;
+
   always_comb begin
     entry            = '0;
     entry.valid      = taken;
     entry.first      = take_sop || start_line;
     entry.pass_first = take_sop;
-    entry.ends_pass  = take_sop && pass_open;
+    entry.ends_pass  = sop_end_late;
     entry.pass_last  = eop_end;
     entry.data       = in_data;
     if (take_sop) begin
@@ -184,6 +194,8 @@ module sce_ingest
   // before its pix_sop has had its pass_end.
   logic [2:0] ends_open;
   logic [2:0] ends_ahead;
+  logic       end_given;
+  logic       close_end;
   logic [2:0] ends_now;
   logic [2:0] ends_ahead_now;
   logic [2:0] ends_ahead_left;
@@ -191,8 +203,8 @@ module sce_ingest
   logic       select_busy;
   logic       select_start;
 
-  assign ends_now        = ends_open - 3'(pass_end) + 3'(take_sop && pass_open);
-  assign ends_ahead_left = ends_ahead - 3'(pass_end && ends_ahead != 3'd0);
+  assign ends_now        = ends_open - 3'(end_given) + 3'(sop_end_late);
+  assign ends_ahead_left = ends_ahead - 3'(end_given && ends_ahead != 3'd0);
   assign activate_next   = !select_busy && !select_start
                         && ((take_sop && ends_now == 3'd0) || (activate_wait && ends_ahead_left == 3'd0));
 
@@ -206,7 +218,7 @@ module sce_ingest
       activate      <= 1'b0;
       pass_start    <= 1'b0;
     end else begin
-      ends_open     <= ends_open - 3'(pass_end) + 3'(take_sop && pass_open) + 3'(eop_end);
+      ends_open     <= ends_open - 3'(end_given) + 3'(sop_end_late) + 3'(eop_end);
       ends_ahead    <= ends_ahead_now;
       activate_wait <= (take_sop || activate_wait) && !activate_next;
       activate      <= activate_next;
@@ -508,7 +520,7 @@ module sce_ingest
   logic              pass_event;
   logic              state_line_clk;
 
-  assign close      = state_open && ((held.valid && held.first) || close_pending || (!held.valid && held.pass_last));
+  assign close      = state_open && ((held.valid && held.first) || close_pending || (!held.valid && held.pass_last) || sop_end_now);
   assign pass_event = (close && pass_last_pending) || (held.valid && held.ends_pass) || (!held.valid && held.pass_last);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -598,7 +610,7 @@ module sce_ingest
       .line_open         (state_open),
       .line_number       (state_line),
       .close             (close),
-      .abandon           (pass_event),
+      .abandon           (pass_event || sop_end_now),
       .snap_valid        (snap_valid[s]),
       .snap_window       (snap_window[s*W_WIN +: W_WIN]),
       .snap_index        (snap_index[s*8 +: 8]),
@@ -627,7 +639,8 @@ module sce_ingest
   // Writer
   // ==========================================================================
 
-  logic writer_idle;
+  logic               writer_idle;
+  logic [WINDOWS-1:0] writer_due;
 
   sce_point_writer u_writer (
     .clk              (clk),
@@ -663,6 +676,7 @@ module sce_ingest
     .wr_mask          (wr_mask),
     .done_valid       (done_valid),
     .done_window      (done_window),
+    .done_due         (writer_due),
     .idle             (writer_idle)
   );
 
@@ -671,21 +685,41 @@ module sce_ingest
   // ==========================================================================
 
   // pass_end follows the done events of the pass's last line and keeps
-  // clear of an activate that is about to be given.
+  // clear of an activate that is about to be given. A pass that a pix_sop
+  // ends at once gets its pass_end with the activate, while the old table is
+  // still active, and the windows of its closing line are reported as
+  // done_due until the writer issues their done events.
   logic [1:0] ends_due;
   logic       pass_end_next;
+  logic       beats_left;
 
-  assign pass_end_next = ends_due != 2'd0 && writer_idle && !pass_end && !activate && !pass_start
+  assign pass_end_next = ends_due != 2'd0 && writer_idle && !end_given && !activate && !pass_start
                       && !(activate_wait && ends_ahead_left == 3'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ends_due <= '0;
-      pass_end <= 1'b0;
+      ends_due  <= '0;
+      end_given <= 1'b0;
+      close_end <= 1'b0;
     end else begin
-      ends_due <= ends_due + 2'(pass_event) - 2'(pass_end_next);
-      pass_end <= pass_end_next;
+      ends_due  <= ends_due + 2'(pass_event) - 2'(pass_end_next);
+      end_given <= pass_end_next;
+      close_end <= sop_end_now;
     end
   end
+
+  assign pass_end = end_given || close_end;
+  assign done_due = close_end ? writer_due : '0;
+
+  // Nothing of the open pass left behind the port
+  always_comb begin
+    beats_left = held.valid;
+    for (int k = 0; k < DELAY; k++) begin
+      beats_left |= delay[k].valid;
+    end
+  end
+
+  assign drained = ends_open == 3'd0 && !beats_left && writer_idle && table_ready
+                && !request_valid && !select_busy;
 
 endmodule

@@ -44,6 +44,7 @@ module sce_point_writer
   // Done windows
   output logic                          done_valid,
   output logic [W_WIN-1:0]              done_window,
+  output logic [WINDOWS-1:0]            done_due,
   output logic                          idle
 );
 
@@ -238,6 +239,16 @@ module sce_point_writer
   end
 
   assign late_issue = advance && !busy && |late_done;
+
+  // Windows whose done event is still to be issued
+  always_comb begin
+    done_due = late_done;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (pending_items[s*ITEMS + ITEM_DONE]) begin
+        done_due |= WINDOWS'(1) << window[s*W_WIN +: W_WIN];
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

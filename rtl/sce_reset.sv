@@ -52,18 +52,18 @@ module sce_reset (
   // Other-domain reset as a clear
   // ---------------------------------------------------------------------------
 
-  // These two chains are reset by the raw port of their own domain and start
-  // with the clear asserted. They leave reset on the same edges as the release
-  // chains above, so the clear is already valid in the first cycle after an
-  // own-domain reset and no false host-side reset is reported after a
-  // pixel-side reset alone.
+  // These two chains are never reset, so they hold the other domain's reset
+  // state through an own-domain reset. A release of one reset port then
+  // passes through one chain alone, and no false other-domain clear can
+  // follow an own-domain reset. Both clocks run during a reset, so the
+  // chains are settled before either side leaves it.
   sce_sync #(
     .WIDTH       (1),
     .STAGES      (2),
     .RESET_VALUE (1'b0)
   ) u_host_seen_pix (
     .clk   (clk_pix),
-    .rst_n (rst_pix_n),
+    .rst_n (1'b1),
     .d     (rst_host_n),
     .q     (host_running_pix)
   );
@@ -74,7 +74,7 @@ module sce_reset (
     .RESET_VALUE (1'b0)
   ) u_pix_seen_host (
     .clk   (clk_host),
-    .rst_n (rst_host_n),
+    .rst_n (1'b1),
     .d     (rst_pix_n),
     .q     (pix_running_host)
   );

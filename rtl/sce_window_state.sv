@@ -16,6 +16,7 @@ module sce_window_state
   input  logic                        open_skip,
   input  logic                        done_valid,
   input  logic [W_WIN-1:0]            done_window,
+  input  logic [WINDOWS-1:0]          done_due,
 
   input  logic [WINDOWS-1:0]          act_enable,
   input  logic [WINDOWS*W_COL-1:0]    act_col_lo,
@@ -57,6 +58,8 @@ module sce_window_state
   logic [WINDOWS-1:0] result_hit;
   logic [WINDOWS-1:0] report_hit;
   logic [WINDOWS-1:0] truncate_hit;
+  logic [WINDOWS-1:0] due_hit;
+  logic [WINDOWS-1:0] first_done;
 
   logic [WINDOWS-1:0] done_in_pass;
   logic [WINDOWS-1:0] skipped_in_pass;
@@ -70,10 +73,17 @@ module sce_window_state
     assign report_hit[w] = report_sent && report_window == W_WIN'(w);
   end
 
+  // A pass that a pix_sop ended at once may still have done events to come
+  // from its last line. Those windows count as done at pass_end, while the
+  // old table is still active, and their later done event only queues the
+  // fit, since the window is pending by then.
+  assign due_hit    = pass_end ? done_due : '0;
+  assign first_done = done_hit & ~pending;
+
   // A done or skip in the cycle of pass_end still counts for the pass
   logic [WINDOWS-1:0] answered;
 
-  assign answered     = done_in_pass | done_hit | skipped_in_pass | skip_hit;
+  assign answered     = done_in_pass | done_hit | skipped_in_pass | skip_hit | due_hit;
   assign truncate_hit = pass_end ? act_enable & ~answered : '0;
 
   // ==========================================================================
@@ -91,8 +101,8 @@ module sce_window_state
       overrun_due     <= '0;
       truncated_due   <= '0;
     end else begin
-      pending         <= (pending & ~result_hit) | done_hit;
-      done_in_pass    <= (pass_start ? '0 : done_in_pass) | done_hit;
+      pending         <= (pending & ~result_hit) | done_hit | due_hit;
+      done_in_pass    <= (pass_start ? '0 : done_in_pass) | first_done | due_hit;
       skipped_in_pass <= (pass_start ? '0 : skipped_in_pass) | skip_hit;
       overrun_due     <= (overrun_due & ~(report_hit & report_kind)) | skip_hit;
       truncated_due   <= (truncated_due & ~(report_hit & ~report_kind)) | truncate_hit;
@@ -164,7 +174,7 @@ module sce_window_state
     // Capture entry
     sce_clock_gate u_capture_gate (
       .clk         (clk),
-      .enable      (done_hit[w]),
+      .enable      (first_done[w] || due_hit[w]),
       .test_enable (scan_en),
       .gclk        (capture_gclk)
     );
@@ -323,7 +333,7 @@ module sce_window_state
     if (rst_n) begin
       assert (!(done_valid && done_window >= W_WIN'(WINDOWS)));
       assert (!(open_valid && open_window >= W_WIN'(WINDOWS)));
-      assert (!(done_valid && pending[done_window]));
+      assert (!(|(due_hit & pending)));
       assert (!(done_valid && done_in_pass[done_window]));
       assert (!(done_valid && queue_tail >= W_WIN'(WINDOWS)));
       assert (!(result_sent && !pending[result_window]));
