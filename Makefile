@@ -67,6 +67,7 @@ include flow/flow.mk
 include flow/views.mk
 include flow/fill_timing.mk
 include flow/sky130.mk
+include tests/reset_skew/reset_skew.mk
 
 # Four-state reset run on the synthesized netlist, and its self-test
 xcheck: synth

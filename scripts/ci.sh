@@ -42,6 +42,8 @@ step crosskit     make crosskit
 step crosskit_self make crosskit-selftest
 step activity     make activity
 step activity_self make activity-selftest
+step reset_skew   make reset-skew
+step reset_skew_self make reset-skew-selftest
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
