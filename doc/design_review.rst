@@ -51,9 +51,9 @@ C1    Edits sent after an accepted commit enter   serious   From an accepted com
       the waiting shadow table unchecked and                ``pix_sop``, edits and commits are refused
       become active with it                                 with BUSY and leave the shadow table unchanged
 C2    One domain's reset clears the other         serious   The other domain's reset is synchronized and
-      domain's running logic asynchronously,                used as a synchronous clear; the handshake
-      corrupting a table write or dropping                  outputs change only on ``clk_host`` edges
-      handshakes outside their budget
+      domain's running logic asynchronously,                used as a synchronous clear; ``rst_pix_n``
+      corrupting a table write or dropping                  reaches the handshake outputs only through
+      handshakes outside their budget                       ``clk_host`` synchronizers
 C3    After ``rst_pix_n`` alone the parser takes  serious   Bit 31 of every word marks the start of a
       a packet's payload word as a header                   packet both ways; receivers discard words
                                                             until a marked one after a reset

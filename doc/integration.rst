@@ -382,10 +382,14 @@ each reset low for 8 cycles of each clock, with both clocks running    the reset
                                                                        the link FIFOs
 ``pix_sop`` at least 128 ``clk_pix`` cycles after the previous pass    the points of the new pass's first lines are
                                                                        undefined, and every window still gets its
-                                                                       answer
+                                                                       answer; a ``pix_sop`` that closes an open
+                                                                       pass can activate the new table later, and
+                                                                       edits are answered ``BUSY`` until then
 every line exactly 256 beats                                           the points of the windows on that line are
                                                                        undefined, and every window still gets its
                                                                        answer
+host logic that samples ``host_in_ready`` and ``host_out_valid`` is    its flops can sample the asynchronous fall of
+reset with ``rst_host_n``                                              these outputs at ``rst_host_n``
 =====================================================================  ==============================================
 
 Bit 9 of the RESET status (host-side reset) is set when a host-side reset

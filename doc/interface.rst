@@ -88,16 +88,18 @@ result packer                     cleared                       cleared; a packe
 Both resets together act as ``rst_pix_n``. After either reset the first packet
 sent is a reset status packet (section 5.4). Its bit 8 is set after a
 pixel-side reset. Its bit 9 is set when a host-side reset ends while the pixel
-side is out of reset, so both resets released together give bit 8 alone. A
-host-side reset that ends within two ``clk_pix`` cycles of the pixel-side
-reset can give either value of bit 9.
+side is out of reset. A host-side reset that ends within two ``clk_pix``
+cycles of the pixel-side reset can give either value of bit 9. The RESET of a
+reset is lost if a later reset clears the output FIFO before the host has
+taken it, and the next RESET need not report the earlier reset.
 
 While either domain is in reset, as seen through the clk_host synchronizers,
-``host_in_ready`` and ``host_out_valid`` are low. They fall within four
-``clk_host`` cycles of the assertion of ``rst_pix_n`` and in the same
-``clk_host`` cycle as ``rst_host_n``. A host word taken in the cycles before
-they fall is discarded with the FIFO. Both outputs always change on a
-``clk_host`` edge.
+``host_in_ready`` and ``host_out_valid`` are low. ``rst_host_n`` clears
+``host_in_ready``, ``host_out_valid`` and ``host_out_data`` at once,
+asynchronously. Otherwise, ``rst_pix_n`` included, these outputs change only
+on a ``clk_host`` edge, and they fall within four ``clk_host`` cycles of the
+assertion of ``rst_pix_n``. A host word taken in the cycles before they fall
+is discarded with the FIFO.
 
 Each reset must be held low for at least 8 cycles of ``clk_pix`` and 8 cycles
 of ``clk_host`` (at least 160 ns at the nominal rates), with both clocks
@@ -136,16 +138,20 @@ the first beat of line 0 (``pix_sol`` may be high or low with it).
 ``pix_sop``, up to 4,095; beats of later lines are dropped. ``pix_valid`` can
 drop between any two beats. The block never stalls the camera.
 
-Beats are dropped after ``rst_pix_n`` until the first ``pix_sop``. A
+After ``rst_pix_n`` is released, the pixel port takes beats from the third
+``clk_pix`` edge on, and it drops them until the first ``pix_sop``. A
 ``pix_sop`` that arrives while a pass is open ends that pass first, exactly as
 a ``pix_eop`` on the preceding beat would. A ``pix_sop`` must come at least
 128 ``clk_pix`` cycles after the last beat of the previous pass, because the
 previous pass's last line is written to the store before the new pass's
 windows are selected. With a shorter gap the points of the new pass's first
 lines are undefined, and every window still gets its one answer. A line ends at its 256th beat, or
-at the next ``pix_sol``, ``pix_sop`` or ``pix_eop`` if that comes first. A
-line that breaks the 256-beat rule gives undefined points for the windows on
-it, and the block still answers for every window.
+at the next ``pix_sol``, ``pix_sop`` or ``pix_eop`` if that comes first. The
+beat after a line's 256th beat starts the next line whether ``pix_sol`` is
+high or not. ``pix_eop`` ends the pass on any valid beat, also on a line
+above 4,095 whose beats are dropped. A line that breaks the 256-beat rule
+gives undefined points for the windows on it, and the block still answers
+for every window.
 
 5. Host link
 ============
@@ -158,7 +164,10 @@ a ``clk_host`` edge where valid and ready are both high. Bit 31 of every word
 is the start-of-packet mark. A word with bit 31 set begins a packet, and every
 other word of a packet has bit 31 clear. A receiver that sees a marked word
 before the current packet is complete discards the unfinished packet without
-an answer. After a reset the parser discards words until a marked word.
+an answer. After a reset the parser discards words until a marked word. A
+word on ``host_out`` holds, with ``host_out_valid``, until it is taken, except
+in a reset. The host can lower ``host_in_valid`` or change ``host_in_data``
+while its word is not taken.
 
 The header word carries the packet type in bits 30:28. Bits that the tables
 below do not name are ignored on input and zero on output.
@@ -177,8 +186,10 @@ Type  Packet         Words  Effect
 ====  =============  =====  ====================================================
 
 Any other type, or a window edit for window 20 or above, is answered with
-``BAD_PACKET`` and has no other effect, also while a table waits. An edit takes effect after its last
-word. An edit is not answered unless it is refused.
+``BAD_PACKET`` and has no other effect, also while a table waits. A packet of
+any other type is one word long, and an unmarked word outside a packet is
+discarded without an answer. An edit takes effect after its last word. An
+edit is not answered unless it is refused.
 
 The window edit packet is laid out as shown in the following table.
 
@@ -417,9 +428,10 @@ A fit runs sweeps over a done window's words: each sweep reads every line row
 of the window and its column row once, with one center ``(cx, cy)``, one angle
 ``theta`` and its cosine and sine ``(c, s)``. The first sweep starts from
 ``cx = 32*(col_lo + col_hi)``, ``cy = 32*(line_lo + line_hi)`` and
-``theta = 0``, with the body size of the table that was active when the
-window was done and the global fields (``min_points``, ``step_center``,
-``step_angle``) of the table that is active when the fit starts. Invalid points are skipped. The sums of a sweep do not
+``theta = 0``. The start center, the line count and the body size come from
+the table that was active when the window was done, and the global fields
+(``min_points``, ``step_center``, ``step_angle``) from the table that is
+active when the fit starts. Invalid points are skipped. The sums of a sweep do not
 depend on the order of its points.
 
 7.2 Point arithmetic
@@ -533,10 +545,9 @@ for that pass: a fit result (``CONVERGED``, ``ITER_LIMIT``, ``FEW_POINTS`` or
 window that is not done and was not skipped gets ``TRUNCATED`` without a fit,
 whether it has opened or not. A window is pending from the moment it is done
 until the last word of its result packet is in the output FIFO. A window
-that is skipped in two passes before its pending result has left gets one
-``OVERRUN`` packet, with the later generation. Likewise, a window that comes
-due for ``TRUNCATED`` in two passes before the first such packet has left
-gets one, with the later generation.
+that comes due for an ``OVERRUN``, or a ``TRUNCATED``, while an earlier one of
+the same kind is not yet in the output FIFO gets one such packet, with the
+later generation.
 
 8.2 Order
 ---------
@@ -544,8 +555,9 @@ gets one, with the later generation.
 Done windows are fitted in the order in which they become done, and windows
 that become done at the end of one line in ascending slot order. Up to two
 windows are fitted at once. Result packets of a pass leave in the order in
-which their fits stop, so the order within a pass is free for the host. An
-``OVERRUN`` packet always follows the pending result of its window. Status
+which their fits stop, so the order within a pass is free for the host.
+Packets of different passes can leave in any order, except that an
+``OVERRUN`` follows its window's pending result. Status
 packets are sent in the order of the host packets that they answer, and may
 come between result packets.
 
@@ -588,11 +600,22 @@ new pass against a pending window          ``OVERRUN`` for that pass, after the
 9. Throughput
 =============
 
-With ``N_LANES = 2``, a window's fit takes at most 3,600 ``clk_pix`` cycles
-from its first read to its result (``window_cycles``), and a pass's last
-result word leaves on ``host_out`` within 7,500 ``clk_pix`` cycles of the
-pass's last pixel beat (``pass_tail_cycles``), with ``host_out_ready`` high.
+With ``N_LANES = 2`` and ``host_out_ready`` high, the last word of a window's
+result packet leaves on ``host_out`` within 3,600 ``clk_pix`` cycles of the
+last beat of the window's last line when the window finds a fit context idle
+(``window_cycles``), and a pass's last result word leaves within 7,500
+``clk_pix`` cycles of the pass's last pixel beat (``pass_tail_cycles``).
 The tail figure holds when at most four windows end on the pass's last line
 and the fit engine is idle when that line ends. Windows placed so that each
 group of up to four windows ending on one line ends at least 28 lines after
 the previous group meet this condition.
+
+With ``host_out_ready`` high and the nominal clocks, the status packet that
+answers a host packet is on ``host_out`` at most 28 ``clk_host`` cycles after
+the edge that takes the packet's last word for a commit, and at most 9 cycles
+for a refused edit or a ``BAD_PACKET``. One cycle is added for each word
+ahead of it in the output FIFO or being written there, and 20 cycles for an
+earlier commit whose check has not ended. The bound allows each FIFO
+pointer synchronizer its three stages and one more cycle for the clock
+phase, the commit check 44 ``clk_pix`` cycles, and the output register one
+``clk_host`` cycle.

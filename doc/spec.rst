@@ -433,15 +433,16 @@ Figure            Measured  Limit   N_LANES
 ================  ========  ======  ========
 window_cycles     3,454     3,600   2
 pass_tail_cycles  6,686     7,500   2
-window_cycles     8,827     3,600   1
-pass_tail_cycles  17,611    15,000  1
+window_cycles     9,085     3,600   1
+pass_tail_cycles  18,126    15,000  1
 ================  ========  ======  ========
 
-The two-lane figures are the testbench's after the sweep change (run f05),
-and the one-lane figures come from run b01, before it. The sweep change
-delays the next sweep by about 8 cycles a sweep, which took the two-lane
-figures from 3,333 and 6,439 cycles (run r02) to those of the table. One lane misses both limits, so
-``N_LANES`` is 2. The sum holding register
+The two-lane figures are the testbench's workload run (run f05). The
+one-lane figures are the largest of the same run with ``N_LANES = 1`` on the
+present RTL, over three seeds (run b02). The sweep change delays the next
+sweep by about 8 cycles a sweep, which took the two-lane figures from 3,333
+and 6,439 cycles (run r02) to those of the table. One lane misses both
+limits, so ``N_LANES`` is 2. The sum holding register
 takes at most one read word a cycle into the lanes, which the two-lane wheel
 gives, so three lanes are not supported by this sweep logic.
 

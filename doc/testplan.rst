@@ -111,14 +111,12 @@ previous pass's last beat.
 4. Figures
 ==========
 
-``window_cycles`` is the largest number of ``clk_pix`` cycles from the last
-beat of a timed window's last line to the last word of its result packet on
-``host_out``. A window is timed where the model shows that it reaches an idle
-fit context, so the figure covers its extraction end, all its sweeps and
-solves, and the link. ``pass_tail_cycles`` is the largest number of
-``clk_pix`` cycles from a pass's last beat to the last word on ``host_out`` of
-the results expected for that pass. The sign-off limits are 3,600 and 7,500
-cycles, and a run whose figures exceed them fails.
+``window_cycles`` and ``pass_tail_cycles`` are defined, with their limits,
+in the interface document (SCE strip-centering engine: interface, section
+9). The testbench prints the largest of each over a run. A window is timed
+where the model shows that it finds a fit context idle, so the figure covers
+its extraction end, all its sweeps and solves, and the link. A run whose
+figures exceed the limits fails.
 
 5. Runs
 =======

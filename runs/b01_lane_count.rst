@@ -29,3 +29,19 @@ One lane misses both limits, so ``N_LANES`` stays at 2. Three lanes were not
 run: the sum holding register of the lane assumes at most one read word a
 cycle into the lanes, which the two-lane wheel gives and a three-lane wheel
 would exceed, so three lanes are not supported by the current sweep logic.
+
+Run b02 repeats the one-lane workload run on commit ``3b5be66``, after the
+sweep change, with ``N_LANES = 1`` set in a scratch copy of the RTL and
+Verilator seeds 1 to 3. The testbench printed the following figures.
+
+====  =============  ================
+Seed  window_cycles  pass_tail_cycles
+====  =============  ================
+1     9,083          18,124
+2     9,083          18,124
+3     9,085          18,126
+====  =============  ================
+
+One lane still misses both limits. Each one-lane run ends in BENCH FAIL on
+these two limits, which is expected with one lane.
+

@@ -112,7 +112,7 @@ t17   004481d+  global route       -0.222  -4.8    +0.038  0         .     6.45 
 ==========
 
 The records of the runs are kept beside this table: s01 (first synthesis,
-``s01_first_synthesis.rst``), b01 (lane count, ``b01_lane_count.rst``),
+``s01_first_synthesis.rst``), b01 and b02 (lane count, ``b01_lane_count.rst``),
 p03 (mapping script, ``p03_mapping.rst``), p04 (second pipelining round,
 ``p04_pipelining.rst``), p05 (rotation slices, ``p05_rotation.rst``), r01
 (clock trees and global route, ``r01_clock_route.rst``), p06 (placement
