@@ -277,8 +277,8 @@ rst_host_n  low     two ``clk_host`` stages          8 cycles of ``clk_pix`` and
 
 At the nominal rates the minimum is 160 ns. ``host_in_ready`` rises at most
 12 ``clk_host`` cycles after the later reset is released. In test mode the
-synchronizers are bypassed and the reset ports reach every register
-directly, so the tester must hold both resets released while it shifts. The
+synchronizers are bypassed and the reset ports reach every register with a
+reset directly, so the tester must hold both resets released while it shifts. The
 effect of each reset is given in the interface document (SCE strip-centering
 engine: interface, section 3.2).
 

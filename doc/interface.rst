@@ -123,7 +123,7 @@ shift  1          free     40 ns    40 ns
 
 ``scan_en`` switches between shift and capture at the shift rate, with the
 scan ports' 16 ns input budget. In test mode the reset synchronizers
-are bypassed, so the reset ports reach every register directly. Chains 0 to 6
+are bypassed, so the reset ports reach every register with a reset directly. Chains 0 to 6
 are on ``clk_pix`` and chain 7 on ``clk_host``.
 
 4. Pixel interface

@@ -58,7 +58,8 @@ sce_cordic              serial cosine and sine
 
 Every register of the ``clk_pix`` domain has the asynchronous active-low
 reset ``rst_n`` (the synchronized pixel-side reset); those of ``clk_host`` have
-the synchronized host-side reset. A register group with a common enable of 8
+the synchronized host-side reset. The FIFO entries and the two chains that
+bring each reset port into the other domain have no reset. A register group with a common enable of 8
 bits or more is clocked through ``sce_clock_gate``, whose test enable is the
 port ``scan_en``; every module with such groups has a ``scan_en`` input.
 Handshakes are valid/ready: a transfer happens on an edge where both are high,
@@ -81,9 +82,10 @@ rst_pix_sync_n      pixel-side reset: asserts with ``rst_pix_n``, released by tw
                     ``clk_pix`` stages; ``rst_pix_n`` itself in test mode
 rst_host_sync_n     host-side reset, likewise on ``clk_host``
 host_reset_pix      ``rst_host_n`` low, seen through two ``clk_pix`` stages
-                    (synchronous clear; 0 in test mode)
+                    without reset (synchronous clear; 0 in test mode)
 pix_reset_host      ``rst_pix_n`` low, seen through two ``clk_host`` stages
-                    (synchronous clear, ``clk_host``; 0 in test mode)
+                    without reset (synchronous clear, ``clk_host``; 0 in
+                    test mode)
 ==================  ===================================================================
 
 ``sce_link`` joins the host ports to two word streams on ``clk_pix``. Its
@@ -151,8 +153,11 @@ Signal                     Meaning
 =========================  ==============================================================
 activate                   pulse for each taken ``pix_sop`` beat
 pass_start                 pulse one cycle after ``activate``
-pass_end                   pulse at the end of a pass (``pix_eop``, or ``pix_sop`` on an
-                           open pass, one cycle ahead of its ``activate``)
+pass_end                   pulse at the end of a pass, after its last done event; for a
+                           ``pix_sop`` that finds its pass open and nothing of it left
+                           behind the port, in the cycle of the new ``activate``
+done_due [20]              with that ``pass_end``: windows of the line that the
+                           ``pix_sop`` closed whose done events are still to come
 open_valid, open_window,   first line of an enabled window; ``open_skip`` when
 open_skip                  ``pending[open_window]`` was high then
 done_valid, done_window    window done (all writes of its last line accepted)
@@ -187,7 +192,9 @@ table and ``generation``, and from ``sce_packer`` the pulses ``result_sent``
 with ``result_window`` (the last word of a result packet is in the FIFO) and
 ``report_sent`` with ``report_window``. An ``OVERRUN`` is due only while its
 window is not pending. At ``pass_end`` every enabled window that is neither
-done nor skipped in the pass gets ``TRUNCATED`` due.
+done nor skipped in the pass gets ``TRUNCATED`` due. A window in
+``done_due`` counts as done there: it turns pending and its entry is
+captured from the old table, and its later done event only queues its fit.
 
 ``sce_sweep`` offers finished fits to the packer and holds each until the
 packer takes it.
@@ -313,7 +320,10 @@ reset tree is as follows. ``sce_reset`` makes one pixel-side and one
 host-side reset, each asserted by its port and released by a two-stage
 synchronizer, and bypassed in test mode. Each reset's port is also brought
 into the other domain by a two-stage synchronizer and used there as a
-synchronous clear of the link FIFO side, the parser and the packer. The FIFO
+synchronous clear of the link FIFO side, the parser and the packer. These
+two chains have no reset, so an own-domain reset leaves them showing the
+other port's state and one release never passes through two chains that
+could take it on different edges. The FIFO
 pointer synchronizers have three stages, one more than the reset
 synchronizers, so that a clear always reaches a side no later than a pointer
 that its reset moved.
