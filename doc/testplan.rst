@@ -63,19 +63,21 @@ Opcode  Command          Payload and action
                          ``clk_pix`` cycles) and compares it
 03      PASS             argument ``lines``; words: ``gap`` (bits 15:0 idle cycles
                          between lines, bit 16 random idle cycles between beats,
-                         bit 17 hold the pass until a HOST_TRIGGER fires, bit 18
-                         a single beat with ``pix_sop`` and ``pix_eop``, for
-                         ``lines`` 1), ``seed``, ``k``, then six words a body
-                         (bx, by, bc, bs, ba, bb, signed); the pass is streamed
-                         in the background
+                         bit 17 hold the pass until a HOST_TRIGGER or SOP_HOST
+                         releases it, bit 18 a single beat with ``pix_sop`` and
+                         ``pix_eop``, for ``lines`` 1, bit 19 no ``pix_eop``,
+                         bits 27:20 beats of the last line, 0 for 256),
+                         ``seed``, ``k``, then six words a body (bx, by, bc, bs,
+                         ba, bb, signed); the pass is streamed in the background
 04      EXPECT_RESULT    argument: bits 7:0 alternative set (0 none), bits 15:8
                          alternative; words: ``info`` (bits 11:0 the window's last
                          line, bit 16 optional, bit 17 timed, bit 18 any content,
                          bits 31:20 pass number within the run), then the six
                          packet words
-05      WAIT             argument: time-out in 1,024 ``clk_pix`` cycles; waits
-                         until the background pass has ended and every expected
-                         packet has arrived, then checks that nothing else came
+05      WAIT             argument: bits 22:0 time-out in 1,024 ``clk_pix``
+                         cycles, bit 23 go on; waits until the background pass
+                         has ended and every expected packet has arrived, then
+                         checks that nothing else came
 06      RESET            argument bit 0 ``rst_pix_n``, bit 1 ``rst_host_n``, bits
                          7:4 trigger (0 now, 1 after ``k`` more ``host_in``
                          words, 2 after ``k`` more ``host_out`` words, 3 after
@@ -93,6 +95,19 @@ Opcode  Command          Payload and action
                          ``k``-th word is taken (``k = 0``: before the first)
 0A      FIGURES          prints ``FIGURE window_cycles`` and
                          ``FIGURE pass_tail_cycles`` over the run so far
+0B      AFTER_PASS       argument ``n``; waits until the background pass has
+                         ended, then ``n`` ``clk_pix`` cycles, so that a PASS
+                         that follows has exactly ``n`` idle cycles before its
+                         ``pix_sop``
+0C      SOP_HOST         argument: bits 7:0 ``n``, bits 15:8 ``a``; words: ``d``,
+                         then ``n`` host words; the first ``a`` words are sent at
+                         once and a held pass is released after them; the others
+                         are offered back to back from ``d`` ``clk_pix`` cycles
+                         after the edge that takes the ``pix_sop`` beat of the
+                         latest PASS, the first being taken on the next
+                         ``clk_host`` edge
+0D      CLOCK            argument: ``clk_pix`` period in ps, 0 for
+                         ``+period_ns``; applies from the next half period
 ======  ===============  ============================================================
 
 Expected packets of one alternative set must all come from one alternative,
@@ -106,7 +121,15 @@ order. The RESET status after a reset is expected by an EXPECT_STATUS.
 
 A PASS given while the previous pass is still streaming starts after exactly
 one idle ``clk_pix`` cycle, so its ``pix_sop`` comes two cycles after the
-previous pass's last beat.
+previous pass's last beat. A pass streamed without ``pix_eop`` stays open at
+the block until the next pass's ``pix_sop``. A short last line ends at that
+``pix_sop``, or at its own last beat when that carries ``pix_eop``.
+
+A WAIT without go on ends the run at the first packet that matches nothing.
+With go on, such packets are counted as failures and the case goes on once
+every expected packet has a received counterpart, so the log lists every pass
+that failed. A time-out still ends the run. SOP_HOST prints how many
+``clk_pix`` cycles after the ``pix_sop`` beat its first timed word was taken.
 
 4. Figures
 ==========
@@ -170,3 +193,73 @@ short_windows    two windows of one to three lines that end on the same line of
                  different half sizes; min_points of 1 lets fits run up to
                  eight sweeps (S1)
 ===============  ====================================================================
+
+5.1 Passes closed by pix_sop
+----------------------------
+
+The bench of ``design.json`` holds twelve runs, the most that sign-off takes.
+The runs below use the same testbench as an extra bench of the sign-off
+configuration. Sign-off's bench check runs only the twelve; its coverage and
+mutants checks run the extra bench too and require every run to pass, and a
+release leaves the extra bench out. Every pair of passes below has at least
+128 idle cycles before the second ``pix_sop``, and every WAIT goes on after
+a mismatch. The runs are listed in the following table.
+
+===============  ====================================================================
+Run              Content
+===============  ====================================================================
+sop_close        60 pairs of passes; the first pass (one to three lines) has no
+                 ``pix_eop`` and is closed by the second's ``pix_sop`` after 128 to
+                 160 idle cycles; a new table, committed during the first pass or
+                 in the gap, places one to four windows on line 0 in the slots of
+                 the first table's windows, at least one with its edges and
+                 sample columns in columns 0 to 35, others beyond column 400;
+                 windows past the last line of either pass get TRUNCATED; every
+                 third pair is repeated with ``pix_eop`` on the first pass's last
+                 beat, with the same expected packets
+sop_short        45 pairs as in sop_close whose first pass (two or three lines)
+                 ends on a short line of 1 to 255 beats, closed by the
+                 ``pix_sop``; each window open on the short line must answer
+                 once, with any content; every other window of both passes is
+                 checked exactly
+sop_short_eop    every third pair of sop_short with ``pix_eop`` on the short
+                 line's last beat instead
+sop_edit         a window edit taken on ``host_in`` 0 to 3 ``clk_pix`` cycles
+                 (plus up to one ``clk_host`` cycle) after the ``pix_sop`` of a
+                 pass that activates a committed table, whole or with only its
+                 last word after the ``pix_sop``, after a first pass closed by
+                 that ``pix_sop`` or by ``pix_eop``, at 8.47 ns and 12.5 ns
+                 (32 cases); no BUSY may come, and the next commit and pass must
+                 show the edit in the window's result
+===============  ====================================================================
+
+The expected packets come from the reference model, which ends a pass after
+its last line whichever beat closes it, as the interface requires (section
+4). On the RTL of commit ``7d7044f`` the runs give the results in the
+following table (Verilator, seed 1).
+
+===============  ==========  ============================================================
+Run              Result      Failures
+===============  ==========  ============================================================
+sop_close        BENCH FAIL  46 of 60 pairs closed by ``pix_sop``, all in the second
+                             pass's line 0 windows; the 20 pairs closed by ``pix_eop``
+                             pass
+sop_short        BENCH FAIL  35 of 45 pairs, all in the second pass's line 0 windows
+sop_short_eop    BENCH FAIL  assertion ``line_work_in_time`` of the point writer on a
+                             last line of 2 beats after a full line
+sop_edit         BENCH FAIL  12 of 32 cases answered BUSY: the four with only the last
+                             word after ``pix_sop`` at 8.47 ns and all eight at 12.5 ns
+                             whose first pass was closed by ``pix_sop``; the edit is
+                             missing from the next pass's result in each
+===============  ==========  ============================================================
+
+The failures of sop_close, sop_short and sop_edit come from the late
+activation of a table after a ``pix_sop`` that closes an open pass. The
+failure of sop_short_eop is a separate miss. A probe of single pairs found
+that a last line of up to 24 to 32 beats, ended by ``pix_eop`` 8 idle cycles
+after a full line, stops the run at that assertion, while lines of 48 beats
+and more pass. The interface allows such a line and requires an answer for
+every window. The same pairs with last lines of 48 beats or more, all closed
+by ``pix_eop``, pass on that RTL, as do all 60 pairs of sop_close closed by
+``pix_eop``. A short line ended by ``pix_sol`` inside a pass has not been
+run.

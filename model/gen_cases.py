@@ -37,6 +37,11 @@ OP_OUT_READY     = 0x07
 OP_IDLE          = 0x08
 OP_HOST_TRIGGER  = 0x09
 OP_FIGURES       = 0x0A
+OP_AFTER_PASS    = 0x0B
+OP_SOP_HOST      = 0x0C
+OP_CLOCK         = 0x0D
+
+WAIT_GO_ON       = 1 << 23
 
 TRIGGER_NOW       = 0
 TRIGGER_HOST_IN   = 1
@@ -132,8 +137,9 @@ class Case:
     # Passes
 
     def pass_header(self, lines, seed, bodies, gap=16, random_beats=False,
-                    hold=False, single=False):
-        control = gap | (random_beats << 16) | (hold << 17) | (single << 18)
+                    hold=False, single=False, open_end=False, last_beats=0):
+        control = (gap | (random_beats << 16) | (hold << 17) | (single << 18)
+                   | (open_end << 19) | ((last_beats & 0xFF) << 20))
         payload = [control, seed, len(bodies)]
         for body in bodies:
             payload += body.words()
@@ -192,11 +198,23 @@ class Case:
 
     # Other commands
 
-    def wait(self):
+    def wait(self, margin=40000, go_on=False):
         target = max(self.now, self.pass_end, self.drain_end)
-        timeout = (2 * (target - self.now) + 40000) // 1024 + 1
-        self.emit(OP_WAIT, timeout)
+        timeout = (2 * (target - self.now) + margin) // 1024 + 1
+        self.emit(OP_WAIT, timeout | (WAIT_GO_ON if go_on else 0))
         self.now = target + 200
+
+    def after_pass(self, cycles):
+        self.emit(OP_AFTER_PASS, cycles)
+        self.now = max(self.now, self.pass_end) + cycles
+
+    def sop_host(self, delay, words, ahead=0):
+        """Host words timed from the pix_sop beat of the latest pass."""
+        self.emit(OP_SOP_HOST, len(words) | (ahead << 8), [delay] + words)
+        self.now += HOST_WORD * len(words)
+
+    def clock(self, period_ps):
+        self.emit(OP_CLOCK, period_ps)
 
     def idle(self, cycles):
         self.emit(OP_IDLE, cycles)
@@ -1076,8 +1094,274 @@ def fill_input(case):
     assert len(statuses) == len(answered)
 
 
+# ----------------------------------------------------------------------------
+# Passes closed by the next pass's pix_sop
+# ----------------------------------------------------------------------------
+
+SOP_GAP = (128, 160)
+SOP_MARGIN = 12000
+
+
+def load_changes(case, table):
+    """Edits for the windows and globals that differ from the shadow table,
+    then a commit that must be accepted."""
+    shadow = case.model.shadow
+    words = []
+    if ((shadow.min_points, shadow.step_center, shadow.step_angle)
+            != (table.min_points, table.step_center, table.step_angle)):
+        words += table.global_words()
+    for index in range(WINDOWS):
+        if shadow.windows[index].edit_words(index) != table.windows[index].edit_words(index):
+            words += table.windows[index].edit_words(index)
+    answer = case.host(words + [commit_word()])
+    assert answer == [status_word(STAT_COMMIT_ACCEPTED, case.model.generation + 1)]
+
+
+def sample_columns(rng, col_lo, col_hi, last):
+    """Sample base and step with all eight columns in col_lo to last."""
+    last = min(last, col_hi)
+    step = rng.randint(0, (last - col_lo) // 7)
+    base = rng.randint(col_lo, last - 7 * step)
+    return base, step
+
+
+def line0_cell(rng, near, line_hi):
+    """A window on line 0 and its body. A near window has its edges and
+    sample columns in columns 0 to 35, a far one lies beyond column 400."""
+    if near:
+        col_lo = rng.randint(0, 3)
+        col_hi = rng.randint(8, 36) if rng.random() < 0.6 else rng.randint(37, 300)
+        base, step = sample_columns(rng, col_lo, col_hi, 35)
+        left = rng.randint(col_lo + 1, 30)
+    else:
+        col_lo = rng.randint(400, 700)
+        col_hi = min(1023, col_lo + rng.randint(60, 300))
+        base, step = sample_columns(rng, col_lo, col_hi, col_hi)
+        left = rng.randint(col_lo + 1, col_lo + 40)
+    half_width = rng.randint(3, 60) * 64 + rng.randint(0, 63)
+    half_height = rng.randint(1, 5) * 64 + rng.randint(0, 63)
+    bx = 64 * left + half_width + rng.randint(-32, 32)
+    by = rng.randint(-3 * 64, (line_hi + 3) * 64)
+    body = Body.at_angle(bx, by, rng.choice([0.0, 0.0, 0.5, -0.5, 2.0, -2.0]),
+                         half_width, half_height)
+    window = Window(enable=1, threshold=rng.randint(90, 160), col_lo=col_lo,
+                    col_hi=col_hi, line_lo=0, line_hi=line_hi,
+                    sample_base=base, sample_step=step,
+                    half_width=half_width, half_height=half_height)
+    return window, body
+
+
+def sop_table(rng, indices, lines, near_first):
+    """One to four windows on line 0 and at most one from line 1, some of
+    which run past the pass's last line."""
+    table = Table()
+    table.min_points = rng.choice([1, 2, 8])
+    scene = []
+    count = rng.randint(1, 4)
+    for number in range(count):
+        line_hi = rng.randint(0, lines - 1) if rng.random() < 0.85 else lines
+        near = (number == 0 and near_first) or rng.random() < 0.5
+        window, body = line0_cell(rng, near, line_hi)
+        table.windows[indices[number]] = window
+        scene.append(body)
+    if count < 4 and lines > 1 and rng.random() < 0.5:
+        window, body = line0_cell(rng, False, rng.randint(1, lines))
+        window.line_lo = 1
+        body.by += 64
+        table.windows[indices[count]] = window
+        scene.append(body)
+    return table, scene
+
+
+class SopPair:
+    """Two passes: the first without pix_eop, the second after a new
+    commit. The second table's windows take the slots of the first's."""
+
+    def __init__(self, rng, short=False):
+        indices = list(range(WINDOWS))
+        rng.shuffle(indices)
+        self.first_lines = rng.randint(2 if short else 1, 3)
+        self.second_lines = rng.randint(1, 3)
+        self.first, self.first_scene = sop_table(rng, indices[:5], self.first_lines,
+                                                 False)
+        self.second, self.second_scene = sop_table(rng, indices[5:10],
+                                                   self.second_lines, True)
+        self.last_beats = 0
+        if short:
+            self.last_beats = rng.choice([1, 2, 9, 10, 64, 128, 200, 254, 255,
+                                          rng.randint(1, 255)])
+        self.line_gap = rng.choice([0, 3, 16, rng.randint(0, 16)])
+        self.gap = rng.choice([SOP_GAP[0], rng.randint(*SOP_GAP)])
+        self.delay = rng.randint(10, 80)
+        self.in_gap = rng.random() < 0.3
+        self.seeds = (rng.randint(0, 0xFFFF), rng.randint(0, 0xFFFF))
+
+
+def sop_pair(case, pair, closed_by_sop):
+    """Both passes of a pair, the first closed by the second's pix_sop or
+    by a pix_eop on its last beat. Windows open on a short last line get
+    any answer, every other window its model result."""
+    load_changes(case, pair.first)
+    lines = pair.first_lines
+    image = render(lines, pair.seeds[0], pair.first_scene)
+    start, line_cycles = case.pass_header(lines, pair.seeds[0], pair.first_scene,
+                                          gap=pair.line_gap,
+                                          open_end=closed_by_sop,
+                                          last_beats=pair.last_beats)
+    index = case.passes - 1
+    results, reports = case.model.run_pass(lines, pair.seeds[0], pair.first_scene,
+                                           image=image, pass_index=index)
+    case.note_drain(results, start, line_cycles)
+    for result in results + reports:
+        window = case.model.active.windows[result.window]
+        if pair.last_beats and window.line_lo <= lines - 1 <= window.line_hi:
+            case.expect_any(result.window, result.generation, index)
+        else:
+            case.expect(result)
+
+    if pair.in_gap:
+        case.after_pass(0)
+        load_changes(case, pair.second)
+        case.idle(pair.gap)
+    else:
+        case.idle(pair.delay)
+        load_changes(case, pair.second)
+        case.after_pass(pair.gap)
+    case.run(pair.second_lines, pair.seeds[1], pair.second_scene,
+             gap=pair.line_gap)
+    case.wait(SOP_MARGIN, go_on=True)
+
+
+def sop_close():
+    case = Case("sop_close")
+    rng = random.Random(4004)
+    start(case)
+    for number in range(60):
+        pair = SopPair(rng)
+        sop_pair(case, pair, True)
+        if number % 3 == 0:
+            sop_pair(case, pair, False)
+    return case
+
+
+def sop_short(closed_by_sop=True):
+    """Pairs whose first pass ends on a short line. The pix_eop version
+    repeats every third pair with a pix_eop on the short line's last beat."""
+    case = Case("sop_short" if closed_by_sop else "sop_short_eop")
+    rng = random.Random(5005)
+    start(case)
+    for number in range(45):
+        pair = SopPair(rng, short=True)
+        if closed_by_sop:
+            sop_pair(case, pair, True)
+        elif number % 3 == 0:
+            sop_pair(case, pair, False)
+    return case
+
+
+def sop_short_eop():
+    return sop_short(closed_by_sop=False)
+
+
+def sop_edit():
+    """A window edit taken on host_in right after the pix_sop that
+    activates a committed table. It must be applied without an answer,
+    which the next commit and pass show."""
+    case = Case("sop_edit")
+    rng = random.Random(6006)
+    start(case)
+
+    def edit_table():
+        table = Table()
+        table.min_points = 2
+        scene = []
+        for number, q in enumerate((1, 2)):
+            col_lo, col_hi = quarter(q)
+            window, body = cell(col_lo, col_hi, 1, 2, rng.choice([0.0, 1.0, -1.0]),
+                                rng.randint(-200, 200), rng.randint(-20, 20),
+                                rng.randint(50, 90) * 64, 64 + rng.randint(0, 40))
+            window.line_lo = 1
+            window.line_hi = 2
+            window.sample_base = col_lo + 20
+            window.sample_step = 20
+            table.windows[2 * number + 1] = window
+            scene.append(body)
+        return table, scene
+
+    table, scene = edit_table()
+    load_changes(case, table)
+    case.run(3, 0xED00, scene)
+    case.wait(SOP_MARGIN, go_on=True)
+
+    number = 0
+    for period in (0, 12500):
+        if period:
+            case.clock(period)
+        for ahead in (0, 4):
+            for delay in range(4):
+                for closed_by_sop in (True, False):
+                    number += 1
+                    seed = 0xED00 + 16 * number
+
+                    # First pass under the active table
+                    case.pass_header(1, seed, scene, open_end=closed_by_sop)
+                    results, reports = case.model.run_pass(
+                        1, seed, scene, pass_index=case.passes - 1)
+                    second, scene = edit_table()
+                    case.idle(30)
+                    load_changes(case, second)
+                    for result in results + reports:
+                        case.expect(result)
+                    case.after_pass(rng.randint(*SOP_GAP))
+
+                    # Second pass, with the edit timed from its pix_sop
+                    edited = shown_edit(rng, second, scene, seed + 2)
+                    words = edited.edit_words(1)
+                    case.pass_header(3, seed + 1, scene, hold=ahead > 0)
+                    results, reports = case.model.run_pass(
+                        3, seed + 1, scene, pass_index=case.passes - 1)
+                    for result in results + reports:
+                        case.expect(result)
+                    refused = copy.deepcopy(case.model)
+                    assert case.model.host_words(words) == []
+                    case.sop_host(delay, words, ahead)
+                    case.drain_end = case.pass_end + 2 * FIT_BOUND
+                    case.wait(SOP_MARGIN, go_on=True)
+
+                    # Third pass shows the edit
+                    case.host([commit_word()])
+                    refused.host_words([commit_word()])
+                    case.run(3, seed + 2, scene)
+                    case.wait(SOP_MARGIN, go_on=True)
+    case.clock(0)
+    return case
+
+
+def shown_edit(rng, table, scene, seed):
+    """A change of window 1 whose result in a three-line pass differs from
+    that of the window as it stands."""
+    image = render(3, seed, scene)
+    plain = Sce()
+    plain.active = table.copy()
+    before, _ = plain.run_pass(3, seed, scene, image=image)
+    for _ in range(20):
+        edited = table.windows[1].copy()
+        edited.threshold += rng.choice([-30, 30])
+        edited.half_width -= rng.randint(4, 12) * 64
+        edited.half_height += rng.choice([-40, 40])
+        changed = Sce()
+        changed.active = table.copy()
+        changed.active.windows[1] = edited
+        after, _ = changed.run_pass(3, seed, scene, image=image)
+        if ([r.words()[1:] for r in after if r.window == 1]
+                != [r.words()[1:] for r in before if r.window == 1]):
+            return edited
+    raise RuntimeError("no edit of window 1 changes its result")
+
+
 RUNS = [workload, bodies, line0, bank_phase, straddle, host_reset, pix_reset,
-        backpressure, early_eop, resets, commands, short_windows]
+        backpressure, early_eop, resets, commands, short_windows,
+        sop_close, sop_short, sop_short_eop, sop_edit]
 
 
 # ----------------------------------------------------------------------------

@@ -78,6 +78,20 @@ stage  = "layout"
 reason = "scan chains are stitched by placement after synthesis"
 
 # -----------------------------------------------------------------------------
+# Extra bench
+# -----------------------------------------------------------------------------
+
+# The bench of design.json holds the twelve runs that sign-off allows. The
+# runs on passes closed by the next pass's pix_sop use the same testbench
+# with their own case files (test plan, section 5.1). Sign-off's bench check
+# leaves an extra bench out; coverage and mutants run it.
+[[extra_bench]]
+top       = "sce_tb"
+files     = ["tb/sce_tb_scene.sv", "tb/sce_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=sop_close", "+test=sop_short", "+test=sop_short_eop", "+test=sop_edit"]
+
+# -----------------------------------------------------------------------------
 # Clock-domain crossings
 # -----------------------------------------------------------------------------
 

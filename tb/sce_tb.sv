@@ -24,6 +24,9 @@ module sce_tb;
   localparam logic [7:0] OP_IDLE          = 8'h08;
   localparam logic [7:0] OP_HOST_TRIGGER  = 8'h09;
   localparam logic [7:0] OP_FIGURES       = 8'h0A;
+  localparam logic [7:0] OP_AFTER_PASS    = 8'h0B;
+  localparam logic [7:0] OP_SOP_HOST      = 8'h0C;
+  localparam logic [7:0] OP_CLOCK         = 8'h0D;
 
   // Bench sizes
   localparam int     CASE_WORDS     = 1 << 18;
@@ -106,12 +109,16 @@ module sce_tb;
   // --------------------------------------------------------------------------
 
   real    period_ns  = 8.47;
+  real    stated_ns  = 8.47;
   longint pix_cycle  = 0;
 
+  // A CLOCK command changes period_ns between edges, so the new period
+  // starts with the next half period
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 8.47;
     end
+    stated_ns = period_ns;
     forever begin
       #(period_ns / 2.0);
       clk_pix = ~clk_pix;
@@ -163,6 +170,9 @@ module sce_tb;
   int     trigger_after  = -1;
   longint trigger_base   = 0;
   int     out_ready_mode = 1;
+  int     go_on_waits    = 0;
+  int     go_on_failed   = 0;
+  int     waited_passes  = 0;
   int     ready_armed    = 0;
   longint out_stalls     = 0;
 
@@ -200,6 +210,9 @@ module sce_tb;
     $display("summary: %0d commands, %0d passes, %0d resets, %0d host words in, %0d out (%0d statuses, %0d results)",
              command_number, pass_count, resets_issued, host_in_taken, host_out_taken,
              statuses_seen, results_seen);
+    if (go_on_waits != 0) begin
+      $display("note: %0d of %0d WAITs that go on after a mismatch found failures", go_on_failed, go_on_waits);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -277,6 +290,9 @@ module sce_tb;
       OP_IDLE:          return 1;
       OP_HOST_TRIGGER:  return 2 + int'(header[23:0]);
       OP_FIGURES:       return 1;
+      OP_AFTER_PASS:    return 1;
+      OP_SOP_HOST:      return 2 + int'(header[7:0]);
+      OP_CLOCK:         return 1;
       default:          return 0;
     endcase
   endfunction
@@ -310,6 +326,10 @@ module sce_tb;
         abort($sformatf("host trigger at word %0d fires after word %0d of %0d",
                         offset, case_words[offset + 1], argument));
       end
+      if (header[31:24] == OP_SOP_HOST && argument[15:8] >= argument[7:0]) begin
+        abort($sformatf("SOP_HOST at word %0d sends %0d of %0d words ahead",
+                        offset, argument[15:8], argument[7:0]));
+      end
       if (header == '0) begin
         break;
       end
@@ -321,11 +341,13 @@ module sce_tb;
         OP_HOST:          budget += 200 * longint'(argument);
         OP_EXPECT_STATUS: budget += 1024 * longint'(argument);
         OP_PASS:          budget += 2 * longint'(argument) * (LINE_WORDS + longint'(case_words[offset + 1][15:0]));
-        OP_WAIT:          budget += 1024 * longint'(argument);
+        OP_WAIT:          budget += 1024 * longint'(argument[22:0]);
         OP_OUT_READY:     budget += 3 * longint'(argument[23:8]);
         OP_RESET:         budget += 200 + 3 * longint'(argument[23:16]) + 3 * longint'(case_words[offset + 1]);
         OP_IDLE:          budget += longint'(argument);
         OP_HOST_TRIGGER:  budget += 200 * longint'(argument);
+        OP_AFTER_PASS:    budget += longint'(argument);
+        OP_SOP_HOST:      budget += 200 * longint'(argument[7:0]) + longint'(case_words[offset + 1]);
         default:          ;
       endcase
       offset += length;
@@ -357,9 +379,13 @@ module sce_tb;
 
   bit     pass_running   = 1'b0;
   bit     pass_release   = 1'b0;
+  bit     pass_held      = 1'b0;
+  int     sop_pass       = -1;
   longint line_end [int];
   longint pass_end [int];
   longint pass_end_stalls [int];
+
+  realtime sop_driven = 0;
 
   // Column range within reach of each body near the line, so that a pixel
   // needs two compares a body
@@ -408,7 +434,10 @@ module sce_tb;
     pix_data  = $urandom;
   endtask
 
-  task automatic stream_pass(int number, int lines, int gap, bit random_beats, bit hold, bit single);
+  task automatic stream_pass(int number, int lines, int gap, bit random_beats, bit hold, bit single,
+                             bit open_end, int last_beats);
+    int beats;
+
     if (hold) begin
       wait (pass_release);
       pass_release = 1'b0;
@@ -423,12 +452,15 @@ module sce_tb;
       pix_sol   = 1'b1;
       pix_eop   = 1'b1;
       pix_data  = render_beat(0, 0);
+      sop_pass   = number;
+      sop_driven = $realtime;
       line_end[number * LINES_PER_PASS] = pix_cycle + 1;
     end
 
     for (int line = 0; line < lines && !single; line++) begin
       select_bodies(line);
-      for (int beat = 0; beat < LINE_WORDS; beat++) begin
+      beats = (line == lines - 1 && last_beats != 0) ? last_beats : LINE_WORDS;
+      for (int beat = 0; beat < beats; beat++) begin
         if (random_beats && $urandom_range(0, 15) == 0) begin
           repeat ($urandom_range(1, 2)) begin
             pixel_idle();
@@ -438,8 +470,12 @@ module sce_tb;
         pix_valid = 1'b1;
         pix_sop   = (line == 0 && beat == 0);
         pix_sol   = (beat == 0);
-        pix_eop   = (line == lines - 1 && beat == LINE_WORDS - 1);
+        pix_eop   = (line == lines - 1 && beat == beats - 1 && !open_end);
         pix_data  = render_beat(line, beat);
+        if (line == 0 && beat == 0) begin
+          sop_pass   = number;
+          sop_driven = $realtime;
+        end
       end
       line_end[number * LINES_PER_PASS + line] = pix_cycle + 1;
       if (line < lines - 1) begin
@@ -477,6 +513,10 @@ module sce_tb;
     end
 
     @(negedge clk_host);
+    offer_word(word);
+  endtask
+
+  task automatic offer_word(logic [31:0] word);
     host_in_valid = 1'b1;
     host_in_data  = word;
     do begin
@@ -1028,6 +1068,7 @@ module sce_tb;
     logic [31:0] gap;
     int          count;
     int          number;
+    string       ending;
 
     // One pass at a time
     wait (!pass_running);
@@ -1047,14 +1088,23 @@ module sce_tb;
     if (lines < 1 || lines > LINES_PER_PASS || (gap[18] && lines != 1)) begin
       abort($sformatf("pass of %0d lines", lines));
     end
+    if (gap[18] && gap[27:19] != '0) begin
+      abort("a one-beat pass with an open end or a short line");
+    end
 
     // Arguments of a forked call are read when it starts, so the pass
     // number is taken first
     number       = pass_count;
     pass_count   = pass_count + 1;
     pass_running = 1'b1;
+    pass_held    = gap[17];
+    if (gap[19] || gap[27:20] != '0) begin
+      ending = gap[19] ? "without pix_eop" : "with pix_eop";
+      $display("note: pass %0d of %0d lines, last line %0d beats, ends %s", number, lines,
+               (gap[27:20] != '0) ? int'(gap[27:20]) : LINE_WORDS, ending);
+    end
     fork
-      stream_pass(number, lines, int'(gap[15:0]), gap[16], gap[17], gap[18]);
+      stream_pass(number, lines, int'(gap[15:0]), gap[16], gap[17], gap[18], gap[19], int'(gap[27:20]));
     join_none
   endtask
 
@@ -1082,15 +1132,23 @@ module sce_tb;
     retry_parked();
   endtask
 
-  task automatic do_wait(longint timeout);
+  // With go_on, packets that match nothing are counted as failures and the
+  // case goes on once every expected packet has its counterpart. A time-out
+  // still ends the run.
+  task automatic do_wait(longint timeout, bit go_on);
     longint deadline;
     int     calm;
+    int     errors_before;
 
-    deadline = pix_cycle + timeout;
+    deadline      = pix_cycle + timeout;
+    errors_before = errors;
     while (pass_running || !expects_met()) begin
-      if (parked.size() != 0) begin
+      if (parked.size() != 0 && !go_on) begin
         list_missing(1'b0);
         abort(unmatched_text(parked[0]));
+      end
+      if (go_on && !pass_running && parked.size() != 0 && parked.size() >= mandatory_open()) begin
+        break;
       end
       if (pix_cycle >= deadline) begin
         list_missing(1'b1);
@@ -1125,8 +1183,88 @@ module sce_tb;
         fail(unmatched_text(parked[i]));
       end
     end
+    // A packet that differs has its expectation left open, so only a
+    // shortfall beyond the parked packets is reported as missing
+    if (go_on && mandatory_open() > parked.size()) begin
+      list_missing(1'b1);
+      fail($sformatf("%0d expected packets missing at WAIT", mandatory_open() - parked.size()));
+    end
     parked.delete();
     clear_expects();
+    if (go_on) begin
+      go_on_waits++;
+      if (errors != errors_before) begin
+        go_on_failed++;
+        $display("note: WAIT after passes %0d to %0d found %0d failures",
+                 waited_passes, pass_count - 1, errors - errors_before);
+      end
+    end
+    waited_passes = pass_count;
+  endtask
+
+  function automatic int mandatory_open();
+    int count;
+
+    count = 0;
+    foreach (expects[i]) begin
+      if (!expects[i].consumed && !expects[i].optional) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic do_after_pass(int cycles);
+    wait (!pass_running);
+    repeat (cycles) @(posedge clk_pix);
+  endtask
+
+  // The first words go at once, and a held pass is released after them.
+  // The others are offered back to back from the given number of clk_pix
+  // edges after the edge that takes the pix_sop beat of the latest pass.
+  task automatic do_sop_host(int offset, int count, int ahead);
+    int      delay;
+    int      number;
+    realtime sop_edge;
+
+    delay  = int'(case_words[offset]);
+    number = pass_count - 1;
+    for (int i = 0; i < ahead; i++) begin
+      send_word(case_words[offset + 1 + i], 1'b0);
+    end
+    if (ahead > 0) begin
+      end_words();
+    end
+    if (pass_held) begin
+      pass_held    = 1'b0;
+      pass_release = 1'b1;
+    end
+
+    wait (sop_pass == number);
+    if ($realtime != sop_driven) begin
+      abort($sformatf("SOP_HOST of pass %0d starts after its pix_sop beat", number));
+    end
+    @(posedge clk_pix);
+    sop_edge = $realtime;
+    repeat (delay) @(posedge clk_pix);
+
+    // Offered between clk_host edges, which never meet clk_pix edges
+    offer_word(case_words[offset + 1 + ahead]);
+    $display("note: pass %0d, host word %08h taken %0.2f clk_pix cycles after the pix_sop beat (%0.2f ns period)",
+             number, case_words[offset + 1 + ahead], ($realtime - sop_edge) / period_ns, period_ns);
+    for (int i = ahead + 1; i < count; i++) begin
+      send_word(case_words[offset + 1 + i], 1'b0);
+    end
+    end_words();
+  endtask
+
+  task automatic do_clock(int period_ps);
+    if (period_ps == 0) begin
+      period_ns = stated_ns;
+    end else begin
+      period_ns = real'(period_ps) / 1000.0;
+    end
+    $display("note: clk_pix period %0.3f ns from clk_pix cycle %0d", period_ns, pix_cycle);
   endtask
 
   task automatic do_reset(logic [23:0] argument, longint count);
@@ -1285,12 +1423,15 @@ module sce_tb;
         OP_EXPECT_STATUS: do_expect_status(case_words[offset + 1], 1024 * longint'(argument));
         OP_PASS:          do_pass(offset + 1, int'(argument));
         OP_EXPECT_RESULT: do_expect_result(offset + 1, argument);
-        OP_WAIT:          do_wait(1024 * longint'(argument));
+        OP_WAIT:          do_wait(1024 * longint'(argument[22:0]), argument[23]);
         OP_RESET:         do_reset(argument, longint'(case_words[offset + 1]));
         OP_OUT_READY:     do_out_ready(int'(argument[7:0]), int'(argument[23:8]));
         OP_IDLE:          repeat (argument) @(posedge clk_pix);
         OP_HOST_TRIGGER:  do_host_trigger(offset + 1, int'(argument));
         OP_FIGURES:       do_figures();
+        OP_AFTER_PASS:    do_after_pass(int'(argument));
+        OP_SOP_HOST:      do_sop_host(offset + 1, int'(argument[7:0]), int'(argument[15:8]));
+        OP_CLOCK:         do_clock(int'(argument));
         default:          abort($sformatf("unknown opcode %02h", header[31:24]));
       endcase
       offset += command_words(offset);
