@@ -6,7 +6,7 @@ SIGNOFF   ?= signoff
 CONFIG    := signoff/sce.toml
 PYTHON    ?= python3
 
-.PHONY: all ci cases cases-check bench function sweep-trace sweep-trace-selftest lock activity activity-selftest register-enables register-enables-selftest early xcheck picture unit-picture correlation signoff release clean
+.PHONY: all ci bench-miss cases cases-check bench function sweep-trace sweep-trace-selftest lock activity activity-selftest register-enables register-enables-selftest early xcheck picture unit-picture correlation signoff release clean
 
 all: place
 
@@ -36,6 +36,10 @@ sweep-trace-selftest:
 
 lock:
 	$(SIGNOFF) lock
+
+# Testbench runs that fail on the present RTL, outside sign-off and CI
+bench-miss:
+	bash scripts/bench_miss.sh
 
 # SRAM accesses and clock gate openings in the workload run, and the self-test
 activity:

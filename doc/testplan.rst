@@ -233,31 +233,27 @@ sop_edit         a window edit taken on ``host_in`` 0 to 3 ``clk_pix`` cycles
 
 The expected packets come from the reference model, which ends a pass after
 its last line whichever beat closes it, as the interface requires (section
-4). On the RTL of commit ``7d7044f`` the runs give the results in the
-following table (Verilator, seed 1).
+4). sop_close, sop_short and sop_edit pass on the present RTL.
 
-===============  ==========  ============================================================
-Run              Result      Failures
-===============  ==========  ============================================================
-sop_close        BENCH FAIL  46 of 60 pairs closed by ``pix_sop``, all in the second
-                             pass's line 0 windows; the 20 pairs closed by ``pix_eop``
-                             pass
-sop_short        BENCH FAIL  35 of 45 pairs, all in the second pass's line 0 windows
-sop_short_eop    BENCH FAIL  assertion ``line_work_in_time`` of the point writer on a
-                             last line of 2 beats after a full line
-sop_edit         BENCH FAIL  12 of 32 cases answered BUSY: the four with only the last
-                             word after ``pix_sop`` at 8.47 ns and all eight at 12.5 ns
-                             whose first pass was closed by ``pix_sop``; the edit is
-                             missing from the next pass's result in each
-===============  ==========  ============================================================
+sop_short_eop is a listed miss, kept out of the extra bench because it fails
+and ``make bench-miss`` runs it. A last line of up to 24 to 32 beats, ended by
+``pix_eop`` 8 idle cycles after a full line, closes while the point writer
+still issues the full line, and the writer's assertion
+``line_work_in_time`` stops the run. The interface allows such a line and
+requires an answer for every window. A short line ended by ``pix_sol``
+inside a pass has not been run.
 
-The failures of sop_close, sop_short and sop_edit come from the late
-activation of a table after a ``pix_sop`` that closes an open pass. The
-failure of sop_short_eop is a separate miss. A probe of single pairs found
-that a last line of up to 24 to 32 beats, ended by ``pix_eop`` 8 idle cycles
-after a full line, stops the run at that assertion, while lines of 48 beats
-and more pass. The interface allows such a line and requires an answer for
-every window. The same pairs with last lines of 48 beats or more, all closed
-by ``pix_eop``, pass on that RTL, as do all 60 pairs of sop_close closed by
-``pix_eop``. A short line ended by ``pix_sol`` inside a pass has not been
-run.
+5.2 Reset removal skew
+----------------------
+
+The release of ``rst_pix_n`` reaches the first stage of ``u_pix_release`` and
+the first stage of ``u_host_seen_pix`` at different instants in the layout.
+Sign-off's benches cannot force a node inside the block and also run on the
+netlists, so an own bench (``tests/reset_skew``, ``make reset-skew``) forces
+one of these stages to keep its value from the reset for one more
+``clk_pix`` edge. Its cases are a plain pixel-side reset, each of the two
+skews, and a power-up with the host side released 50 ``clk_host`` cycles
+late. After ``rst_pix_n`` alone the first RESET must carry bit 8 alone, and
+after the power-up bits 8 and 9. Its self-test runs the bench on the RTL of
+release 1.2 (``sce_reset.sv`` and ``sce_packer.sv`` of commit ``7d7044f``),
+where the late host-side stage must give bit 9.

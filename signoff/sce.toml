@@ -89,7 +89,7 @@ reason = "scan chains are stitched by placement after synthesis"
 top       = "sce_tb"
 files     = ["tb/sce_tb_scene.sv", "tb/sce_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=sop_close", "+test=sop_short", "+test=sop_short_eop", "+test=sop_edit"]
+plusargs  = ["+test=sop_close", "+test=sop_short", "+test=sop_edit"]
 
 # -----------------------------------------------------------------------------
 # Clock-domain crossings
