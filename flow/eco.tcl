@@ -418,16 +418,47 @@ proc repair_round {block round} {
     }
     report_state "repaired $round"
 
+    # An SRAM pin cell (FIRM) that the hold repair sizes up grows in place
+    # and cannot move, so the neighbours that it now overlaps stay free for
+    # the legalizer. In r14's third round sram_dout_buf4301 grew from buf_1
+    # to buf_2 over a locked buf_8, and the placement check stopped the run.
+    set grown {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "FIRM" && [dict exists $places $name]
+            && [lindex [dict get $places $name] 0] ne [[$inst getMaster] getName]} {
+            set box [$inst getBBox]
+            lappend grown [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+
     set locked 0
+    set freed 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $places $name]
             && [dict get $places $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
             && [$inst getPlacementStatus] eq "PLACED"} {
+            set overlap 0
+            if {[llength $grown] > 0} {
+                set box [$inst getBBox]
+                foreach area $grown {
+                    lassign $area x0 y0 x1 y1
+                    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+                        set overlap 1
+                        break
+                    }
+                }
+            }
+            if {$overlap} {
+                incr freed
+                continue
+            }
             $inst setPlacementStatus LOCKED
             incr locked
         }
     }
+    puts "ECO round $round: [llength $grown] SRAM pin cells sized up in place, $freed neighbours left free"
     detailed_placement
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED"} {
