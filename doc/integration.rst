@@ -16,19 +16,20 @@ supply pins are straps on TopMetal1, and TopMetal2 is left to the chip.
 
 Every figure in this document names the run that made it, mostly in a Run
 column of its table. Runs are those of the run table (SCE runs, section 1).
-Release 1.2 of the block is the database of run r13, the closure run
-(``make signoff`` from a fresh clone of commit ``004481d`` with an empty
-build/). Its release run (run r13r, commit ``e45216b``) ends in SIGNOFF
-PASS (section 11), every own check of its chain passes, the fill's cost in
-timing among them (section 9), and the views in ``views/`` are those of
-run r13. The kit's extra DRC rules, which sign-off leaves out, have not
-run on the r13 GDS (section 9). Release 1.2 has the function, die, pins,
-SRAM rows, supply straps and hand-off ports of release 1.1 (run r10) at
-less power and cell area. Release 1.1 was the database of run r10, and
-release 1.0 that of run r09 (section 11). The die, pins and supply straps
-are those of run r02, which later runs keep; figures of sections 2 and 4
-that name runs r02 and r03 were not measured again on r13 unless a row
-says so.
+Release 1.3 of the block is the database of run r14 (``make signoff`` from
+a fresh clone of commit ``3b5be66``, its third repair round run again at
+``ce3074d``), with the views in ``views/`` and the configuration of commit
+``457e8c2``. It repairs two RTL faults of release 1.2 (late table
+activation after a ``pix_sop`` that closes an open pass, and a false
+host-side reset bit after a pixel-side reset) and keeps its flow, die, pins,
+SRAM rows, supply straps and hand-off ports. It is not signed off: sign-off
+fails on one hold path at the fast corner by 0.0047 ns (section 11). The
+kit's extra DRC rules have not run on its GDS (section 9). Release 1.2 was
+the database of run r13 (commit ``e45216b``, SIGNOFF PASS), release 1.1
+that of run r10 and release 1.0 that of run r09 (section 11). Figures that
+name run r13 or r13r were not measured again on r14 unless section 11 gives
+them, and the die, pins and supply straps are those of run r02, which later
+runs keep.
 
 The outline is given in the following table.
 
@@ -40,8 +41,8 @@ core                     7.68 7.56 to 5,360.16 x 1,194.48 um         r02
 SRAM macros              8 x RM_IHPSG13_1P_512x64_c2_bm_bist         r02
 signal routing layers    Metal2 to Metal5 (Metal1 inside cells)      r02s
 supply pin layer         TopMetal1                                   r02s
-power on the workload    36.99 mW at typ_1p20V_25C, SRAM accesses     r13r
-                         counted (release 1.1: 48.18 mW)
+power on the workload    38.53 mW at typ_1p20V_25C, SRAM accesses     r14s
+                         counted (release 1.2: 36.99 mW)
 =======================  ==========================================  =====
 
 2. Pins
@@ -548,6 +549,37 @@ netlist (+0.522 ns at fast in r13r; +0.340 ns in r10r).
 
 11. Sign-off state
 ==================
+
+Release 1.3 is the database of run r14. Its sign-off run (run r14s,
+``signoff run --record`` on the r14 build at commit ``af25705``, views
+committed) ended in SIGNOFF FAIL with 28 checks passed. Crossings failed on
+the configuration, which still named the two cross-domain clear chains as
+targets of their own domain's reset, and passed 11 of 11 on the same build
+once that was corrected (commit ``457e8c2``). Slack failed on one hold
+path at the fast corner in both modes: -0.0047 ns from
+``u_sched/gen_cmd[3].data_q[62]`` to ``A_DIN[62]`` of bank 3's SRAM. Every
+other check passed, the goals among them. The figures of r14 are given in
+the following table.
+
+======================================  ==========================================
+Figure                                  r14s (release 1.3)
+======================================  ==========================================
+setup WNS at slow, func / shift         +0.102 / +8.723 ns, TNS 0 in both modes
+setup WNS, func, typical / fast         +3.192 / +3.859 ns
+hold WNS, fast / typical / slow         -0.0047 / +0.042 / +0.049 ns (both modes)
+slew, capacitance, fanout               no miss at any corner
+clock-pin slew at typical               124.2 ps (limit 150)
+mean register clock arrival at slow     3.769 ns (clk_pix), 2.056 ns (clk_host)
+port skew, func, slow                   0.256 ns (clk_pix), 0.076 ns (clk_host)
+power, workload, typical                38.53 mW (SRAM accesses counted)
+cell area                               2,458,350 um2
+IR drop                                 0.117% (VSS), 0.172% (VDD)
+DRC / LVS                               clean (main rules) / clean, 367,706 instances
+setup at slow with grounded fill        +0.042 ns (``make fill-timing``, r14)
+======================================  ==========================================
+
+The strict antenna deck and the kit's extra DRC rules have not run on the
+r14 GDS.
 
 Release 1.2 is the database of run r13, the closure run from a fresh clone
 of commit ``004481d`` with an empty build/. Its release run (run r13r,

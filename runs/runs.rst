@@ -106,6 +106,11 @@ r13r  e45216b   release            +0.105  0       +0.019  0         0     6.45 
 t15   004481d+  repair, round 4    +0.125  0       +0.004  .         0     6.45 (die)  91,413
 t16   004481d+  global route       -1.966  -63.7   +0.038  0         .     6.45 (die)  91,413
 t17   004481d+  global route       -0.222  -4.8    +0.038  0         .     6.45 (die)  91,413
+r14g  3b5be66   global route       -0.123  -3.7    .       0         .     6.45 (die)  .
+r14a  3b5be66   repair, round 1    -0.537  -17.0   -0.070  .         0     6.45 (die)  .
+r14e  3b5be66   repair, round 2    -0.485  -2.4    -0.004  .         0     6.45 (die)  .
+r14c  ce3074d   repair, round 3    -0.006  -0.006  -0.005  .         0     6.45 (die)  .
+r14s  af25705   sign-off           +0.102  0       -0.005  0         0     6.45 (die)  .
 ====  ========  =================  ======  ======  ======  ========  ====  ==========  ======
 
 2. Records
@@ -225,5 +230,13 @@ SRAM ties from r12's synthesis to global route, and t17 t16's clock tree
 database through the global route stage with a setup repair in each
 antenna pass; their WNS and TNS are those of the end of the global route
 stage.
+Run r14 (``r14_closure.rst``) is the closure run of the RTL repair,
+``make signoff`` of commit ``3b5be66`` from a fresh clone with an empty
+build/ at 12 threads; its third repair round ran again at ``ce3074d`` after
+a placement check stopped it. Rows r14a, r14e and r14c are its repair
+rounds' extractions before each round's repair, and r14s its sign-off run
+on the checkout at ``af25705``, views committed. Its cell count is not
+given, since the synthesis count of the other rows was not taken for it.
+Release 1.3 is r14, not signed off (one hold miss).
 The placement repair of p05r is a full repair_timing; p02r, p03r and p04r used six
 passes without pin swaps, and a full repair of p04 gave -0.526 ns.
