@@ -578,8 +578,8 @@ DRC / LVS                               clean (main rules) / clean, 367,706 inst
 setup at slow with grounded fill        +0.042 ns (``make fill-timing``, r14)
 ======================================  ==========================================
 
-The strict antenna deck and the kit's extra DRC rules have not run on the
-r14 GDS.
+The strict antenna deck passed on the r14 GDS (2 gates marked, none over a
+ratio of 220). The kit's extra DRC rules have not run on it.
 
 Release 1.2 is the database of run r13, the closure run from a fresh clone
 of commit ``004481d`` with an empty build/. Its release run (run r13r,

@@ -176,7 +176,7 @@ setup with grounded fill (ns)              +0.043              +0.042
 =========================================  ==================  ==================
 
 The power by cell group of r14 has not been divided out (the chain's power
-census had not run when this record was written). The cell area fell by
+census had not ended when this record was written). The cell area fell by
 17,482 um2 while power rose by 1.54 mW; the global route's power recovery
 took 30,460 um2 off (r13 15,756), and the clock sizing ran 10 rounds, the
 last five stepping up the same three buffers.
@@ -184,8 +184,8 @@ last five stepping up the same three buffers.
 5. Own checks of the chain
 ==========================
 
-The chain's own checks on the r14 database, as far as they had run at
-03:15, are given in the following table (``build/signoff_steps``).
+The chain's own checks on the r14 database are given in the following
+table (``build/signoff_steps``).
 
 ===================  ========  =========  ===================================================
 Check                Wall      Result     Figures
@@ -212,13 +212,17 @@ self-test
 fill timing          278 s     pass       +0.042 ns with grounded fill
 fill timing          0 s       pass
 self-test
+strict antenna deck  2,166 s   pass       2 gates marked, none over a ratio of 220
+strict antenna       1 s       pass       a report without an items section fails
+self-test
+cross-kit            40 s      pass       484 words identical in value, clk_pix cycle and
+                                          clk_host cycle, at 8.47 and 12.5 ns
+cross-kit self-test  16 s      pass       the late SRAM wrapper fails the comparison
+activity             24 s      pass       the workload's SRAM accesses and gate openings
 ===================  ========  =========  ===================================================
 
-The strict antenna deck, its self-test, the cross-kit comparison, the
-activity count and the power census were still running or waiting when the
-run was recorded, and the session ended them; they have no result for r14.
-``make crosskit`` and ``make activity`` on the RTL passed in the CI run of
-commit ``ce3074d`` (21 of 21 steps), which does not depend on the layout.
+The power census, which divides sign-off's power report by cell group,
+was still running when this record was written and has no result here.
 
 6. Release 1.3
 ==============
@@ -254,8 +258,7 @@ The layout and the placement by unit are in ``r14_final.png`` and
   step, then sign-off and a release run.
 - The kit's extra DRC rules have not run on the r14 GDS (row
   ``own:drc_extra:r14``).
-- The strict antenna deck, the cross-kit comparison on the layout chain,
-  the activity count and the power census of r14 have no result.
+- The power census of r14 has no result in this record.
 - A rebuild of r14 from an empty build/ (rounds 1 and 2 under the mended
   ``flow/eco.tcl``) has not been run.
 - The testbench run sop_short_eop fails on the point writer's assertion

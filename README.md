@@ -85,9 +85,9 @@ commit `e45216b` with the r13 build (run r13r).
 | SRAM pins: A_DOUT load, input slew, cells beside the pins | 55 fF, 0.45 ns, 60 um | 24.0 fF, 0.196 ns, within 31.9 um | 25.5 fF, 0.177 ns, within 31.9 um |
 | scan shift through every chain | all bits | 8 of 8 chains | 8 of 8 chains |
 | setup with the fill drawn as grounded metal (upper bound) | >= 0 | +0.042 ns | +0.043 ns |
-| strict antenna deck | ratio <= 220 | not run to its end on r14 | pass, worst 200.6 |
+| strict antenna deck | ratio <= 220 | pass, 2 gates marked, none over 220 | pass, worst 200.6 |
 | kit's extra DRC rules | clean | not run on the r14 GDS (pending row `own:drc_extra:r14`) | not run on the r13 GDS; clean on release 1.1's |
-| cross-kit result words, workload | identical | 484 of 484 identical (`make crosskit` in CI at `ce3074d`) | 484 of 484 |
+| cross-kit result words, workload | identical | 484 of 484 identical in value and cycle, at 8.47 and 12.5 ns (r14 chain) | 484 of 484 |
 | RESET status after a skewed pixel-side reset release | bit 8 alone | pass, 4 of 4 cases (`make reset-skew`) | bit 9 set as well |
 
 The release 1.3 column is sign-off's run r14s with the crossings run on
@@ -102,9 +102,8 @@ Open:
   ran for r12 (runs/a3_flow.patch), then sign-off and a release run.
 - The kit's extra DRC rules have not run on the r14 GDS, nor on the r13
   GDS (row `own:drc_extra:r14`; they passed on release 1.1's GDS).
-- The strict antenna deck, the layout chain's cross-kit comparison, the
-  activity count and the power census of r14 did not run to their end, and
-  a rebuild of r14 from an empty build/ has not been run.
+- The power census of r14 (power by cell group) was not recorded, and a
+  rebuild of r14 from an empty build/ has not been run.
 - The testbench run sop_short_eop (`make bench-miss`) fails on the point
   writer's assertion `line_work_in_time`: a last line of up to 32 beats
   ended by `pix_eop` 8 cycles after a full line closes while the writer
