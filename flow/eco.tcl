@@ -10,10 +10,20 @@ source [file join [file dirname [info script]] route.tcl]
 source [file join [file dirname [info script]] eco_names.tcl]
 
 set round $::env(SCE_ECO_ROUND)
-# The slow-driver sizing runs in every round but the last (flow/flow.mk)
+# The slow-driver sizing runs in the first two rounds (flow/flow.mk)
 set ::sizing $::env(SCE_ECO_SLOW_DRIVERS)
 if {$::sizing ni {0 1}} {
     error "eco: SCE_ECO_SLOW_DRIVERS must be 0 or 1, not $::sizing"
+}
+# The last round puts delay cells in front of the hold misses that the
+# extraction shows, and repairs nothing else (flow/flow.mk)
+set ::hold_cells $::env(SCE_ECO_HOLD_CELLS)
+if {$::hold_cells ni {0 1}} {
+    error "eco: SCE_ECO_HOLD_CELLS must be 0 or 1, not $::hold_cells"
+}
+set ::hold_limit $::env(SCE_ECO_HOLD_LIMIT)
+if {![string is double -strict $::hold_limit] || $::hold_limit < 0 || $::hold_limit > 0.1} {
+    error "eco: SCE_ECO_HOLD_LIMIT must be a slack from 0 to 0.1 ns, not $::hold_limit"
 }
 
 # -----------------------------------------------------------------------------
@@ -377,28 +387,112 @@ proc buffer_slow_drivers {block drivers gain} {
 }
 
 # -----------------------------------------------------------------------------
+# Delay cells in front of extracted hold misses
+# -----------------------------------------------------------------------------
+
+# Endpoints whose hold slack on the extracted wires, at any corner, lies
+# under the limit, worst first, as {pin slack} of the endpoint
+proc hold_endpoints {limit} {
+    set found {}
+    foreach end [find_timing_paths -path_delay min -slack_max $limit -endpoint_path_count 1 \
+                     -group_path_count 100000 -sort_by_slack] {
+        set pin [get_property $end endpoint]
+        set slack [get_property $end slack]
+        if {![string is double -strict $slack]} {
+            error "eco: no hold slack on [get_full_name $pin]"
+        }
+        lappend found [list [get_full_name $pin] $slack]
+    }
+    return $found
+}
+
+# The input that the delay cell goes in front of: the endpoint itself, or
+# for an SRAM pin the input of its pin cell, which stays the one cell on the
+# pin's net (flow/sram_pins.tcl)
+proc hold_cell_load {name} {
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+        error "eco: endpoint $name is no cell pin"
+    }
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+        return $iterm
+    }
+    set driver [net_driver [$iterm getNet]]
+    set cell [$driver getInst]
+    if {![is_pin_cell $cell]} {
+        error "eco: SRAM pin $name is driven by [$cell getName], not by its pin cell"
+    }
+    return [$cell findITerm A]
+}
+
+# Each endpoint gets the first cell of the list that brings its hold slack
+# to the limit and keeps 0.1 ns of setup slack on the estimate, as the setup
+# repair does; otherwise it is left as it was and named in the log
+proc insert_hold_cells {endpoints limit} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set mended 0
+    set left 0
+    set index 0
+    foreach endpoint $endpoints {
+        lassign $endpoint name extracted
+        set pin [get_pins $name]
+        set load [hold_cell_load $name]
+        set load_name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+        set net [$load getNet]
+        if {[$net isDoNotTouch]} {
+            error "eco: net [$net getName] in front of $name is dont_touch"
+        }
+        lassign [$load getAvgXY] found x y
+        set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        set before_min [get_property $pin slack_min]
+        set before_max [get_property $pin slack_max]
+        set kept ""
+        foreach master {sg13g2_dlygate4sd1_1 sg13g2_buf_1} {
+            incr index
+            set buffer_name eco_hold_cell_$index
+            insert_buffer -buffer_cell $master -net [get_nets [$net getName]] \
+                -load_pins [get_pins $load_name] -location $location \
+                -buffer_name $buffer_name -net_name eco_hold_net_$index
+            # insert_buffer may add a number to the names that it is given
+            set inner [$load getNet]
+            if {[$inner getName] eq [$net getName]} {
+                error "eco: insert_buffer put no $master in front of $load_name"
+            }
+            set buffer [[net_driver $inner] getInst]
+            if {[[$buffer getMaster] getName] ne $master} {
+                error "eco: $load_name is driven by [$buffer getName], not by the new $master"
+            }
+            set after_min [get_property $pin slack_min]
+            set after_max [get_property $pin slack_max]
+            puts [format "ECO hold cell %-60s %-22s hold %.3f (extracted %.3f) -> %.3f ns, setup %.3f -> %.3f ns" \
+                $name $master $before_min $extracted $after_min $before_max $after_max]
+            if {$after_min >= $limit && $after_max >= 0.1} {
+                set kept $master
+                break
+            }
+            # Undone: the load goes back to its net, the cell and the new net go
+            $load disconnect
+            odb::dbInst_destroy $buffer
+            $load connect $net
+            odb::dbNet_destroy $inner
+        }
+        if {$kept eq ""} {
+            puts "ECO hold cell $name: no cell mends it, left as it was"
+            incr left
+        } else {
+            incr mended
+        }
+    }
+    puts "ECO hold cells: [llength $endpoints] endpoints under $limit ns on the extraction, $mended mended, $left left"
+}
+
+# -----------------------------------------------------------------------------
 # Repair round
 # -----------------------------------------------------------------------------
 
-# Unchanged cells are locked while the new and resized ones are legalized,
-# so that only their nets lose their wires; the incremental route of run r02e
-# legalized every cell and stopped at 1.1 million markers.
-proc repair_round {block round} {
-    set places     [cell_places $block]
-    set signatures [net_signatures $block]
-
-    remove_fillers
-    global_route -start_incremental
-
-    # Nets that the repair adds or changes have no extraction. With placement
-    # estimates underneath the extracted parasitics, the repair sizes them
-    # with their wires (fitted layer RC) instead of none (EST-0027): in run
-    # r06 a fanout buffer sized without wires drove 460 fF for its limit of
-    # 300. Estimated before the incremental route began, repair_design
-    # stopped with EST-0104 in a round that called no insert_buffer first.
-    estimate_parasitics -placement
-    read_corners $::env(RESULTS_DIR)/$::env(SCE_ECO_SPEF)
-
+# The repairs of every round but the hold-cell round
+proc generic_repair {block round} {
     if {$round == 1} {
         split_far_clock_sinks $block 300 0.140
     }
@@ -415,6 +509,32 @@ proc repair_round {block round} {
     repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
     with_sram_pin_nets_released {
         repair_timing -hold -hold_margin 0.03 -skip_buffer_removal
+    }
+}
+
+# Unchanged cells are locked while the new and resized ones are legalized,
+# so that only their nets lose their wires; the incremental route of run r02e
+# legalized every cell and stopped at 1.1 million markers.
+proc repair_round {block round {hold_misses {}}} {
+    set places     [cell_places $block]
+    set signatures [net_signatures $block]
+
+    remove_fillers
+    global_route -start_incremental
+
+    # Nets that the repair adds or changes have no extraction. With placement
+    # estimates underneath the extracted parasitics, the repair sizes them
+    # with their wires (fitted layer RC) instead of none (EST-0027): in run
+    # r06 a fanout buffer sized without wires drove 460 fF for its limit of
+    # 300. Estimated before the incremental route began, repair_design
+    # stopped with EST-0104 in a round that called no insert_buffer first.
+    estimate_parasitics -placement
+    read_corners $::env(RESULTS_DIR)/$::env(SCE_ECO_SPEF)
+
+    if {$::hold_cells} {
+        insert_hold_cells $hold_misses $::hold_limit
+    } else {
+        generic_repair $block $round
     }
     report_state "repaired $round"
 
@@ -524,6 +644,15 @@ set violations [electrical_violations]
 puts "ECO extracted $round: $violations slew, capacitance and fanout violations"
 report_check_types -max_slew -max_capacitance -violators -digits 3
 
+set hold_misses {}
+if {$::hold_cells} {
+    set hold_misses [hold_endpoints $::hold_limit]
+    puts "ECO extracted $round: [llength $hold_misses] endpoints with hold slack under $::hold_limit ns"
+    foreach miss $hold_misses {
+        puts [format "ECO extracted %s: hold %.4f ns at %s" $round [lindex $miss 1] [lindex $miss 0]]
+    }
+}
+
 set slow 0
 if {$::sizing} {
     set slow [llength [slow_drivers $block 0.6 0.35]]
@@ -531,7 +660,15 @@ if {$::sizing} {
 } else {
     puts "ECO extracted $round: no slow-driver sizing in this round"
 }
-if {$violations == 0 && $slow == 0 && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+if {$::hold_cells} {
+    # Setup and electrical misses are left to the earlier rounds; the log
+    # above names them, and sign-off judges them
+    if {[llength $hold_misses] == 0} {
+        puts "ECO round $round: nothing to repair"
+    } else {
+        repair_round $block $round $hold_misses
+    }
+} elseif {$violations == 0 && $slow == 0 && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
     puts "ECO round $round: nothing to repair"
 } else {
     repair_round $block $round

@@ -147,27 +147,44 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
 # to do. The first two rounds also put a buffer beside slow drivers that
 # have no larger size (flow/eco.tcl, buffer_slow_drivers), the a22oi_1 of
 # that path among them; the third round does not.
+#
+# The third round's changes are timed only by its estimate, and the hold
+# repair's estimate can pass an endpoint that it never changed: in run r14 the
+# third round extracted -0.005 ns at gen_bank[3] A_DIN[62], put its three
+# hold buffers on other paths, and ended at +0.031 ns on its estimate;
+# sign-off found -0.0046 ns at fast on that endpoint, whose path the round had
+# not touched. A fourth round therefore extracts the third round's wires and
+# puts a delay cell in front of each endpoint that the extraction shows
+# within SCE_ECO_HOLD_LIMIT of a hold miss (in front of the pin cell for an
+# SRAM pin), where the endpoint's setup slack allows it; it repairs nothing
+# else, and says in its log when it finds nothing to do.
 FLOW_SRAM_TYP    = $(FLOW_WORK)/lib/$(FLOW_SRAM)_typ_1p20V_25C.lib
 FLOW_ECO_CORNERS = CORNERS="slow typ fast" \
                    TYP_LIB_FILES="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(FLOW_SRAM_TYP)"
 FLOW_ECO_FILES   = flow/eco.tcl flow/eco_extract.tcl flow/eco_names.tcl flow/spef_scale.py flow/route.tcl flow/sram_hold.tcl
 
-# eco_round INPUT ROUND OUTPUT SLOW_DRIVERS
+FLOW_ECO_HOLD_LIMIT = 0.02
+
+# eco_round INPUT ROUND OUTPUT SLOW_DRIVERS HOLD_CELLS
 define eco_round
 	$(ORFS_ROUTE) SCE_ECO_INPUT=$(1) SCE_ECO_SPEF=5_4_eco_$(2) \
 	    run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_$(2)_extract
 	$(ORFS_ROUTE) $(FLOW_ECO_CORNERS) SCE_ECO_INPUT=$(1) SCE_ECO_SPEF=5_4_eco_$(2) SCE_ECO_ROUND=$(2) \
-	    SCE_ECO_SLOW_DRIVERS=$(4) SCE_ECO_OUTPUT=$(3) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(2)
+	    SCE_ECO_SLOW_DRIVERS=$(4) SCE_ECO_HOLD_CELLS=$(5) SCE_ECO_HOLD_LIMIT=$(FLOW_ECO_HOLD_LIMIT) \
+	    SCE_ECO_OUTPUT=$(3) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(2)
 endef
 
 $(FLOW_RESULTS)/5_4_eco_1.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_SRAM_TYP) $(FLOW_ECO_FILES)
-	$(call eco_round,5_route.odb,1,5_4_eco_1.odb,1)
+	$(call eco_round,5_route.odb,1,5_4_eco_1.odb,1,0)
 
 $(FLOW_RESULTS)/5_4_eco_2.odb: $(FLOW_RESULTS)/5_4_eco_1.odb
-	$(call eco_round,5_4_eco_1.odb,2,5_4_eco_2.odb,1)
+	$(call eco_round,5_4_eco_1.odb,2,5_4_eco_2.odb,1,0)
 
-$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_4_eco_2.odb
-	$(call eco_round,5_4_eco_2.odb,3,5_4_eco.odb,0)
+$(FLOW_RESULTS)/5_4_eco_3.odb: $(FLOW_RESULTS)/5_4_eco_2.odb
+	$(call eco_round,5_4_eco_2.odb,3,5_4_eco_3.odb,0,0)
+
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_4_eco_3.odb
+	$(call eco_round,5_4_eco_3.odb,4,5_4_eco.odb,0,1)
 
 # Metal fill from Metal1 to TopMetal1, since TopMetal2 belongs to the chip.
 # The platform's 5 x 2 um shapes left Metal2 at 22% and Metal3 at 25% of the
@@ -193,7 +210,7 @@ $(FLOW_FILL_CONFIG): $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json scripts/fill_co
 # (gen_lane[0] sum_suu[42]). Further reasons are in flow/fill_keepout.tcl.
 FLOW_KEEPOUT = SCE_KEEPOUT_MARGIN=0.6 SCE_KEEPOUT_SPACE=1.5 SCE_KEEPOUT_ADJACENT=1 SCE_KEEPOUT_ADJACENT_MARGIN=0.5
 $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_FILL_CONFIG) flow/fill.tcl flow/fill_keepout.tcl flow/eco_names.tcl
-	$(ORFS_ROUTE) SCE_FILL_CONFIG=$(abspath $(FLOW_FILL_CONFIG)) SCE_KEEPOUT_SPEF=$(abspath $(FLOW_RESULTS)/5_4_eco_3_slow.spef) \
+	$(ORFS_ROUTE) SCE_FILL_CONFIG=$(abspath $(FLOW_FILL_CONFIG)) SCE_KEEPOUT_SPEF=$(abspath $(FLOW_RESULTS)/5_4_eco_4_slow.spef) \
 	    $(FLOW_KEEPOUT) run RUN_SCRIPT=flow/fill.tcl RUN_LOG_NAME_STEM=6_1_fill
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_1_fill.odb

@@ -55,7 +55,8 @@ python3 scripts/power_groups.py "$power" --sram "$activity/sram.tsv" ${macro_mw:
 # Buffers by the stage that added them
 stages=(1_synth:synthesis 2_floorplan:floorplan 3_3_place_gp:placement "3_place:placement repair"
         "4_cts:clock tree" "5_1_grt:global route repair" "5_2_route:detailed route"
-        "5_4_eco_1:routed repair 1" "5_4_eco_2:routed repair 2" "5_4_eco:routed repair 3" 6_final:final)
+        "5_4_eco_1:routed repair 1" "5_4_eco_2:routed repair 2" "5_4_eco_3:routed repair 3"
+        "5_4_eco:routed repair 4" 6_final:final)
 arguments=()
 for entry in "${stages[@]}"; do
   stage=${entry%%:*}
