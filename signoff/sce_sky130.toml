@@ -80,14 +80,14 @@ reason = "the host-side reset level is brought into clk_pix as a synchronous cle
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_pix_n"]
-to     = ["u_reset.u_host_seen_pix.q", "u_reset.u_host_seen_pix.stage", "u_reset.u_pix_release.q", "u_reset.u_pix_release.stage"]
+to     = ["u_reset.u_pix_release.q", "u_reset.u_pix_release.stage"]
 reason = "pixel-side reset: asserted at once, released through two clk_pix stages"
 
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_host_n"]
-to     = ["u_reset.u_host_release.q", "u_reset.u_host_release.stage", "u_reset.u_pix_seen_host.q", "u_reset.u_pix_seen_host.stage"]
+to     = ["u_reset.u_host_release.q", "u_reset.u_host_release.stage"]
 reason = "host-side reset: asserted at once, released through two clk_host stages"
 
 [[crossing]]
