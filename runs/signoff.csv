@@ -1,16 +1,16 @@
 name,figure,value
 sce,bench_pass_tail_cycles,6686
 sce,bench_window_cycles,3454
-sce,cell_area_um2,2.45835e+06
+sce,cell_area_um2,2.45838e+06
 sce,core_area_um2,6.35297e+06
 sce,die_area_um2,6.45236e+06
 sce,excepted_endpoints,40786
 sce,exceptions,10
-sce,hold_slack_ns,-0.004653
+sce,hold_slack_ns,0.017293
 sce,max_delays_ns,48.47
 sce,period_ns,8.47
-sce,power_mw,38.531
-sce,setup_slack_ns,0.101512
+sce,power_mw,38.5301
+sce,setup_slack_ns,0.101686
 sce,synth_cells,112590
 sce,timed_endpoints,144536
-sce,wire_length_um,8.46326e+06
+sce,wire_length_um,8.46323e+06
