@@ -16,20 +16,21 @@ supply pins are straps on TopMetal1, and TopMetal2 is left to the chip.
 
 Every figure in this document names the run that made it, mostly in a Run
 column of its table. Runs are those of the run table (SCE runs, section 1).
-Release 1.3 of the block is the database of run r14 (``make signoff`` from
-a fresh clone of commit ``3b5be66``, its third repair round run again at
-``ce3074d``), with the views in ``views/`` and the configuration of commit
-``457e8c2``. It repairs two RTL faults of release 1.2 (late table
+Release 1.4 of the block is the database of run r15 (run r14's layout,
+``make signoff`` from a fresh clone of commit ``3b5be66``, continued from
+its third routed repair round with the fourth round of commit
+``83d54f2``), with the views in ``views/`` and the configuration of commit
+``58eb5f9``. It repairs two RTL faults of release 1.2 (late table
 activation after a ``pix_sop`` that closes an open pass, and a false
 host-side reset bit after a pixel-side reset) and keeps its flow, die, pins,
-SRAM rows, supply straps and hand-off ports. It is not signed off: sign-off
-fails on one hold path at the fast corner by 0.0047 ns (section 11). The
-kit's extra DRC rules have not run on its GDS (section 9). Release 1.2 was
-the database of run r13 (commit ``e45216b``, SIGNOFF PASS), release 1.1
-that of run r10 and release 1.0 that of run r09 (section 11). Figures that
-name run r13 or r13r were not measured again on r14 unless section 11 gives
-them, and the die, pins and supply straps are those of run r02, which later
-runs keep.
+SRAM rows, supply straps and hand-off ports. Its release run r15r ended in
+SIGNOFF PASS (section 11). The kit's extra DRC rules have not yet run to their end on its GDS (section 9). Release 1.3 (run r14,
+commit ``457e8c2``) failed sign-off on one hold path and is replaced by
+release 1.4. Release 1.2 was the database of run r13 (commit ``e45216b``,
+SIGNOFF PASS), release 1.1 that of run r10 and release 1.0 that of run r09
+(section 11). Figures that name run r13 or r13r were not measured again on
+r15 unless section 11 gives them, and the die, pins and supply straps are
+those of run r02, which later runs keep.
 
 The outline is given in the following table.
 
@@ -41,7 +42,7 @@ core                     7.68 7.56 to 5,360.16 x 1,194.48 um         r02
 SRAM macros              8 x RM_IHPSG13_1P_512x64_c2_bm_bist         r02
 signal routing layers    Metal2 to Metal5 (Metal1 inside cells)      r02s
 supply pin layer         TopMetal1                                   r02s
-power on the workload    38.53 mW at typ_1p20V_25C, SRAM accesses     r14s
+power on the workload    38.53 mW at typ_1p20V_25C, SRAM accesses     r15r
                          counted (release 1.2: 36.99 mW)
 =======================  ==========================================  =====
 
@@ -459,8 +460,10 @@ release 1.0 (sha256 7ddabcc8...ee16c9b7): 862 rules, no marker, 2 h 22
 min on 3 cores. On the r10 GDS of release 1.1 (sha256 7ec8f975...6ab9306f)
 it passed too: 862 rules, no marker, 2 h 51 min on 3 cores beside another
 layout run (runs/r10_drc_extra.txt). They have not run on the r13 GDS of
-release 1.2 (sha256 b678da8c...58d0d16e); the row ``own:drc_extra:r13``
-of signoff/pending holds that. The chip should run the extra rules on its
+release 1.2 (sha256 b678da8c...58d0d16e), nor on the r14 GDS of release
+1.3, and not yet to their end on the r15 GDS of release 1.4 (sha256
+73e222c2...babc323e); the row ``own:drc_extra:r15`` of signoff/pending
+holds that. The chip should run the extra rules on its
 own GDS.
 
 Neither the flow's extraction nor sign-off's sees the fill. Drawn as
@@ -550,36 +553,36 @@ netlist (+0.522 ns at fast in r13r; +0.340 ns in r10r).
 11. Sign-off state
 ==================
 
-Release 1.3 is the database of run r14. Its sign-off run (run r14s,
-``signoff run --record`` on the r14 build at commit ``af25705``, views
-committed) ended in SIGNOFF FAIL with 28 checks passed. Crossings failed on
-the configuration, which still named the two cross-domain clear chains as
-targets of their own domain's reset, and passed 11 of 11 on the same build
-once that was corrected (commit ``457e8c2``). Slack failed on one hold
-path at the fast corner in both modes: -0.0047 ns from
-``u_sched/gen_cmd[3].data_q[62]`` to ``A_DIN[62]`` of bank 3's SRAM. Every
-other check passed, the goals among them. The figures of r14 are given in
-the following table.
+Release 1.4 is the database of run r15. Its release run (run r15r,
+``signoff run --release`` on the r15 build at commit ``58eb5f9``, views
+committed) ended in SIGNOFF PASS: 30 checks passed, the goals and the
+record among them; lock, frozen, levels and faults not applicable. The
+figures of r15 are given in the following table, with those of release
+1.3 (run r14s), which failed on one hold path that r15's fourth repair
+round mended.
 
-======================================  ==========================================
-Figure                                  r14s (release 1.3)
-======================================  ==========================================
-setup WNS at slow, func / shift         +0.102 / +8.723 ns, TNS 0 in both modes
-setup WNS, func, typical / fast         +3.192 / +3.859 ns
-hold WNS, fast / typical / slow         -0.0047 / +0.042 / +0.049 ns (both modes)
-slew, capacitance, fanout               no miss at any corner
-clock-pin slew at typical               124.2 ps (limit 150)
-mean register clock arrival at slow     3.769 ns (clk_pix), 2.056 ns (clk_host)
-port skew, func, slow                   0.256 ns (clk_pix), 0.076 ns (clk_host)
-power, workload, typical                38.53 mW (SRAM accesses counted)
-cell area                               2,458,350 um2
-IR drop                                 0.117% (VSS), 0.172% (VDD)
-DRC / LVS                               clean (main rules) / clean, 367,706 instances
-setup at slow with grounded fill        +0.042 ns (``make fill-timing``, r14)
-======================================  ==========================================
+======================================  ==========================================  ==========================================
+Figure                                  r15r (release 1.4)                          r14s (release 1.3, not signed off)
+======================================  ==========================================  ==========================================
+setup WNS at slow, func / shift         +0.102 / +8.723 ns, TNS 0 in both modes     +0.102 / +8.723 ns, TNS 0 in both modes
+setup WNS, func, typical / fast         +3.193 / +3.859 ns                          +3.192 / +3.859 ns
+hold WNS, fast / typical / slow         +0.017 / +0.042 / +0.049 ns (both modes)    -0.0047 / +0.042 / +0.049 ns (both modes)
+slew, capacitance, fanout               no miss at any corner                       no miss at any corner
+clock-pin slew at typical               124.1 ps (limit 150)                        124.2 ps (limit 150)
+mean register clock arrival at slow     3.769 ns (clk_pix), 2.056 ns (clk_host)     3.769 ns (clk_pix), 2.056 ns (clk_host)
+port skew, func, slow                   0.256 ns (clk_pix), 0.075 ns (clk_host)     0.256 ns (clk_pix), 0.076 ns (clk_host)
+power, workload, typical                38.53 mW (SRAM accesses counted)            38.53 mW (SRAM accesses counted)
+cell area                               2,458,381 um2                               2,458,350 um2
+IR drop                                 0.117% (VSS), 0.172% (VDD)                  0.117% (VSS), 0.172% (VDD)
+DRC / LVS                               clean (main rules) / clean, 367,706         clean (main rules) / clean, 367,706
+                                        instances                                   instances
+setup at slow with grounded fill        +0.042 ns (``make fill-timing``, r15)       +0.042 ns (``make fill-timing``, r14)
+======================================  ==========================================  ==========================================
 
-The strict antenna deck passed on the r14 GDS (2 gates marked, none over a
-ratio of 220). The kit's extra DRC rules have not run on it.
+The own checks of the r15 chain passed, the strict antenna deck (2 gates
+marked, none over a ratio of 220) and the fill-timing bound among them
+(runs/r15_closure.rst, section 5). The kit's extra DRC rules have not yet
+run to their end on the r15 GDS.
 
 Release 1.2 is the database of run r13, the closure run from a fresh clone
 of commit ``004481d`` with an empty build/. Its release run (run r13r,

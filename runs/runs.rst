@@ -111,6 +111,9 @@ r14a  3b5be66   repair, round 1    -0.537  -17.0   -0.070  .         0     6.45 
 r14e  3b5be66   repair, round 2    -0.485  -2.4    -0.004  .         0     6.45 (die)  .
 r14c  ce3074d   repair, round 3    -0.006  -0.006  -0.005  .         0     6.45 (die)  .
 r14s  af25705   sign-off           +0.102  0       -0.005  0         0     6.45 (die)  .
+r15c  83d54f2   repair, round 4    +0.102  0       -0.005  .         0     6.45 (die)  .
+r15s  9bd782a   sign-off (chain)   +0.102  0       +0.017  0         0     6.45 (die)  .
+r15r  58eb5f9   release            +0.102  0       +0.017  0         0     6.45 (die)  .
 ====  ========  =================  ======  ======  ======  ========  ====  ==========  ======
 
 2. Records
@@ -238,5 +241,17 @@ rounds' extractions before each round's repair, and r14s its sign-off run
 on the checkout at ``af25705``, views committed. Its cell count is not
 given, since the synthesis count of the other rows was not taken for it.
 Release 1.3 is r14, not signed off (one hold miss).
+Run r15 (``r15_closure.rst``) continues r14 on a copy of its build from
+the third round's database with the fourth repair round of commit
+``83d54f2`` (12 threads). Row r15c is the extraction before that round's
+repair, r15s the chain's sign-off run at ``9bd782a``, views committed,
+and r15r the release run on the same build at ``58eb5f9``. Release 1.4 is
+r15 (SIGNOFF PASS).
+Run k03 is ``make sky130`` and ``signoff run signoff/sce_sky130.toml
+--record -j 3`` on a fresh clone of ``58eb5f9`` with the sky130 crossings
+entries of ``a2b1b17`` (signoff 1.6d): synthesis misses 80 MHz at
+ss_100C_1v60 by 1.036 ns (TNS -45.2 ns, 98 endpoints), 86,809 cells by
+sign-off's count, and sign-off ended in SIGNOFF OPEN with 11 checks
+passed, every open item under a ``tool:`` row of signoff/pending.
 The placement repair of p05r is a full repair_timing; p02r, p03r and p04r used six
 passes without pin swaps, and a full repair of p04 gave -0.526 ns.

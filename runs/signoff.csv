@@ -14,3 +14,10 @@ sce,setup_slack_ns,0.101686
 sce,synth_cells,112590
 sce,timed_endpoints,144536
 sce,wire_length_um,8.46323e+06
+sce_sky130,bench_pass_tail_cycles,6680
+sce_sky130,bench_window_cycles,3448
+sce_sky130,cell_area_um2,966333
+sce_sky130,core_area_um2,0
+sce_sky130,die_area_um2,0
+sce_sky130,synth_cells,86809
+sce_sky130,wire_length_um,0

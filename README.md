@@ -9,22 +9,21 @@ packet per nozzle on a 32-bit host link. This repository holds the RTL, its
 testbench and reference model, the constraints and the physical flow for IHP
 SG13G2, and the sign-off configuration.
 
-![Routed layout, run r14](runs/r14_final.png)
+![Routed layout, run r15](runs/r15_final.png)
 
-The picture shows the routed block of run r14, the database of release
-1.3: the two SRAM rows (pins facing the central channel), the logic packed
+The picture shows the routed block of run r15, the database of release
+1.4: the two SRAM rows (pins facing the central channel), the logic packed
 along the channel, and the TopMetal1 supply straps. The placement by unit
-is in runs/r14_units.png.
+is in runs/r15_units.png.
 
 ## Status
 
-**Release 1.3, commit `457e8c2` with the r14 build: not signed off.
-`signoff` fails on one hold path at the fast corner (-0.0047 ns, one
-endpoint); every other check passes. Release 1.2 (commit `e45216b`, r13
-build) is the last release with SIGNOFF PASS, and it has the two RTL faults
-that release 1.3 mends.**
+**Release 1.4, commit `58eb5f9` with the r15 build: SIGNOFF PASS (run
+r15r, `signoff run --release`: 30 passed; lock, frozen, levels and faults
+not applicable). The kit's extra DRC rules, which sign-off leaves out, have
+not yet passed on its GDS (see Open).**
 
-Release 1.3 repairs two RTL faults of release 1.2 and keeps its flow,
+Release 1.4 repairs two RTL faults of release 1.2 and keeps its flow,
 outline, pins, SRAM rows, power grid, limits and goals:
 
 - A `pix_sop` that closes an open pass after the 128-cycle gap now
@@ -40,70 +39,66 @@ The testbench runs `sop_close`, `sop_short` and `sop_edit` (extra bench of
 signoff/sce.toml) and `make reset-skew` catch both faults on the RTL of
 release 1.2 and pass on the present RTL (doc/testplan.rst, section 5).
 
-The closure run r14 (runs/r14_closure.rst) built the block with `make
-signoff` from a fresh clone of commit `3b5be66` on 12 threads. Its third
-routed repair round stopped on a placement check (a resized SRAM pin cell
-over a locked neighbour), the routed repair was mended (commit `ce3074d`),
-and the run went on from its second round's database; the layout took 4 h
-19 min. Its sign-off run (r14s, `signoff run --record` at commit `af25705`,
-views committed) ended in `SIGNOFF FAIL: 28 passed; failed: crossings,
-slack`. The crossings failure was the configuration's, which still named
-the two clear chains as targets of their own domain's reset; corrected at
-commit `457e8c2`, crossings passed 11 of 11 on the same build. The slack
-failure is a hold miss of 4.7 ps at the fast corner, in both modes, on the
-path from `u_sched` to bank 3's SRAM pin `A_DIN[62]`, which the third
-repair round had mended on its estimate only. It stands in signoff/pending.
-The goals hold: 38.53 mW on the workload (goal 40.9) and 2,458,350 um2 of
-cells (goal 2,480,000).
+The closure run r14 (runs/r14_closure.rst) built the repaired RTL (commit
+`3b5be66`) with `make signoff` from a fresh clone on 12 threads; it was
+release 1.3 (commit `457e8c2`), which failed sign-off on one hold path
+(-0.0047 ns at fast, bank 3's SRAM pin `A_DIN[62]`) that its third routed
+repair round had mended on its estimate only. The routed repair now has a
+fourth round (commit `83d54f2`): it extracts the third round's wires and
+puts a delay cell in front of each endpoint within 0.02 ns of a hold miss.
+Run r15 (runs/r15_closure.rst) ran that round on a copy of the r14 build
+from its third round's database (two delay cells, four nets routed again,
+27 minutes to GDS); its release run r15r at commit `58eb5f9` passed. The
+goals hold: 38.53 mW on the workload (goal 40.9) and 2,458,381 um2 of cells
+(goal 2,480,000).
 
 The figures below come from the runs named in the table (runs/runs.rst,
-runs/r14_closure.rst, runs/r13_closure.rst): release 1.3 is commit
-`457e8c2` with the r14 build (run r14s and the crossings run), release 1.2
-commit `e45216b` with the r13 build (run r13r).
+runs/r15_closure.rst, runs/r13_closure.rst): release 1.4 is commit
+`58eb5f9` with the r15 build (run r15r, and the r15 chain's own checks),
+release 1.2 commit `e45216b` with the r13 build (run r13r).
 
-| Target | Limit | Release 1.3 (r14) | Release 1.2 (r13) |
+| Target | Limit | Release 1.4 (r15) | Release 1.2 (r13) |
 |---|---|---|---|
 | setup WNS / TNS at slow, functional / shift mode | >= 0 | +0.102 / +8.723 ns, TNS 0 | +0.105 / +10.444 ns, TNS 0 |
-| setup at typical / fast, functional mode | >= 0 | +3.192 / +3.859 ns | +3.226 / +3.989 ns |
-| hold, fast / typical / slow, both modes | >= 0 | **-0.0047** / +0.042 / +0.049 ns (1 endpoint misses at fast) | +0.019 / +0.047 / +0.054 ns |
+| setup at typical / fast, functional mode | >= 0 | +3.193 / +3.859 ns | +3.226 / +3.989 ns |
+| hold, fast / typical / slow, both modes | >= 0 | +0.017 / +0.042 / +0.049 ns | +0.019 / +0.047 / +0.054 ns |
 | slew, capacitance, fanout | Liberty and SDC limits | no miss at any corner (worst 286.5 fF for 300, fanout 8 for 8) | no miss |
-| clock-pin slew | <= 150 ps | 124.2 ps, 0 of 20,616 pins over | 117.5 ps, 0 over |
-| clocks check (insertion, skew, port skew) | signoff's limits | 16 of 16 pass; clk_pix 3.769 ns, clk_host 2.056 ns at slow; port skew 0.256 / 0.076 ns (functional), 0.361 ns (shift) | 16 of 16 pass; port skew 0.604 ns |
+| clock-pin slew | <= 150 ps | 124.1 ps, 0 of 20,616 pins over | 117.5 ps, 0 over |
+| clocks check (insertion, skew, port skew) | signoff's limits | 16 of 16 pass; clk_pix 3.769 ns, clk_host 2.056 ns at slow; port skew 0.256 / 0.075 ns (functional), 0.361 ns (shift) | 16 of 16 pass; port skew 0.604 ns |
 | IR drop | <= 2.5% | 0.117% (VSS), 0.172% (VDD) | 0.111%, 0.115% |
 | DRC, LVS | clean | clean (590 main rules), clean (367,706 instances, 128 ports) | clean (590), clean (364,475 instances) |
-| equivalence, gate-level runs, crossings, structure, grid, power | pass | pass (gate-level 24 of 24; crossings 11 of 11 in its own run) | pass |
+| equivalence, gate-level runs, crossings, structure, grid, power | pass | pass (gate-level 24 of 24, crossings 11 of 11) | pass |
 | die | <= 6,452,400 um2 | 5,367.84 x 1,202.04 um | same die |
 | power on the workload at typical, SRAM accesses counted (goal) | <= 40.9 mW | 38.53 mW | 36.99 mW |
-| cell area (goal) | <= 2,480,000 um2 | 2,458,350 um2 | 2,475,832 um2 |
+| cell area (goal) | <= 2,480,000 um2 | 2,458,381 um2 | 2,475,832 um2 |
 | window_cycles | <= 3,600 | 3,454 | 3,454 |
 | pass_tail_cycles | <= 7,500 | 6,686 | 6,686 |
 | testbench runs on the RTL | all pass | 12 of 12 (16 items), extra bench 3 of 3; sop_short_eop fails (listed miss) | 12 of 12 |
-| line and branch coverage | >= 90% | 97.94%, 96.95% (97.8%, 96.5% by the own bench alone) | 97.83%, 96.64% |
+| line and branch coverage | >= 90% | 97.85%, 96.53% by the own bench (97.94%, 96.95% with the extra bench) | 97.83%, 96.64% |
 | mutants caught | 85% of 30, 70% of 20 | 96.7%, 95% | 96.7%, 95% |
-| synthesized cells | planned 32,000; ceiling 96,000 (buffers and ties aside) | not counted with buffers and ties aside; 112,590 by sign-off's count | 91,413 aside (112,713 by sign-off's count) |
-| hand-off views rebuilt | equal | 9 of 9 (r14s) | 9 of 9 |
+| synthesized cells | planned 32,000; ceiling 96,000 (buffers and ties aside) | 91,318 logic cells, 112,590 by sign-off's count | 91,413 aside (112,713 by sign-off's count) |
+| hand-off views rebuilt | equal | 9 of 9 | 9 of 9 |
 | SRAM pins: A_DOUT load, input slew, cells beside the pins | 55 fF, 0.45 ns, 60 um | 24.0 fF, 0.196 ns, within 31.9 um | 25.5 fF, 0.177 ns, within 31.9 um |
 | scan shift through every chain | all bits | 8 of 8 chains | 8 of 8 chains |
 | setup with the fill drawn as grounded metal (upper bound) | >= 0 | +0.042 ns | +0.043 ns |
-| strict antenna deck | ratio <= 220 | pass, 2 gates marked, none over 220 | pass, worst 200.6 |
-| kit's extra DRC rules | clean | not run on the r14 GDS (pending row `own:drc_extra:r14`) | not run on the r13 GDS; clean on release 1.1's |
-| cross-kit result words, workload | identical | 484 of 484 identical in value and cycle, at 8.47 and 12.5 ns (r14 chain) | 484 of 484 |
+| strict antenna deck | ratio <= 220 | pass, 2 gates marked (200.7), none over 220 | pass, worst 200.6 |
+| kit's extra DRC rules | clean | not yet run to its end on the r15 GDS (pending row `own:drc_extra:r15`) | not run on the r13 GDS; clean on release 1.1's |
+| cross-kit result words, workload | identical | 484 of 484 identical in value and cycle, at 8.47 and 12.5 ns (r15 chain) | 484 of 484 |
 | RESET status after a skewed pixel-side reset release | bit 8 alone | pass, 4 of 4 cases (`make reset-skew`) | bit 9 set as well |
 
-The release 1.3 column is sign-off's run r14s with the crossings run on
-the same build, the r14 chain's own checks as far as they ran
-(runs/r14_closure.rst, section 5), and the CI run of `ce3074d`; the
-release 1.2 column is r13r and the r13 chain.
+The release 1.4 column is sign-off's release run r15r and the r15 chain's
+own checks (runs/r15_closure.rst, section 5); the coverage with the extra
+bench is that of the chain's record run r15s. The release 1.2 column is
+r13r and the r13 chain.
 
 Open:
 
-- The hold miss of r14 (row `sce:slack` in signoff/pending). The next step
-  is a fourth routed repair round on the extracted database, as trial t15
-  ran for r12 (runs/a3_flow.patch), then sign-off and a release run.
-- The kit's extra DRC rules have not run on the r14 GDS, nor on the r13
-  GDS (row `own:drc_extra:r14`; they passed on release 1.1's GDS).
-- The power census of r14 (power by cell group) was not recorded, and a
-  rebuild of r14 from an empty build/ has not been run.
+- The kit's extra DRC rules have not yet run to their end on the r15 GDS
+  (row `own:drc_extra:r15`; they passed on release 1.1's GDS and did not
+  run on those of r13 and r14).
+- The routed repair rounds 1 to 3 of r15 are those of r14, and a rebuild of
+  release 1.4 from an empty build/ has not been run. The fourth round has
+  no extraction after its own cells; sign-off's is their only timing.
 - The testbench run sop_short_eop (`make bench-miss`) fails on the point
   writer's assertion `line_work_in_time`: a last line of up to 32 beats
   ended by `pix_eop` 8 cycles after a full line closes while the writer
@@ -113,7 +108,8 @@ Open:
 - The status answer bound of the interface (section 9) is derived from the
   RTL's stage counts and has not been measured as a bound.
 - Sign-off's power check leaves out the SRAM access energy that the
-  Liberty gives under the macro's enable conditions; the row stays in
+  Liberty gives under the macro's enable conditions (tried again with
+  signoff 1.6d on r14: still about 3 uW a macro); the row stays in
   signoff/pending as a `tool:` row, and the configuration adds the count
   from `make activity`.
 - The GDS carries the date of its build, so a rebuild's sha256 differs
@@ -127,10 +123,18 @@ Open:
   doc/integration.rst, section 9.
 - The timing models are optimistic against flat timing when the chip
   applies derates and on the resets; doc/integration.rst, section 10.1,
-  gives the margins of release 1.2, which were not measured again for r14.
+  gives the margins of release 1.2, which were not measured again for r14
+  or r15.
 - The sky130 reference misses 80 MHz at synthesis by 1.036 ns (at
-  `e45216b`), and its layout checks do not apply to a synthesized-only
-  netlist (`tool:` rows).
+  `e45216b`, and the same on the present RTL in run k03), and its layout
+  checks do not apply to a synthesized-only netlist (`tool:` rows). Run
+  k03 (`make sky130` and `signoff run signoff/sce_sky130.toml --record`
+  with signoff 1.6d, on a fresh clone of `58eb5f9`) ended in SIGNOFF OPEN:
+  11 passed, every open item under a `tool:` row, which still stand
+  (extraction stops with RCX-0081 on a die of zero area); its crossings
+  passed 11 of 11 once its configuration no longer named the clear chains
+  as reset targets (commit `a2b1b17`), and its record is in
+  runs/signoff.csv.
 - Weaknesses kept (doc/design_review.rst, section 3): the 128-cycle minimum
   gap between passes, one OVERRUN or TRUNCATED packet per window over two
   passes, the RESET status bit 9 ambiguity when the resets come close
