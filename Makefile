@@ -6,7 +6,7 @@ SIGNOFF   ?= signoff
 CONFIG    := signoff/sce.toml
 PYTHON    ?= python3
 
-.PHONY: all ci bench-miss cases cases-check bench function sweep-trace sweep-trace-selftest lock activity activity-selftest register-enables register-enables-selftest early xcheck picture unit-picture correlation signoff release clean
+.PHONY: all ci bench-runs cases cases-check bench function sweep-trace sweep-trace-selftest lock activity activity-selftest register-enables register-enables-selftest early xcheck picture unit-picture correlation signoff release clean
 
 all: place
 
@@ -37,9 +37,9 @@ sweep-trace-selftest:
 lock:
 	$(SIGNOFF) lock
 
-# Testbench runs that fail on the present RTL, outside sign-off and CI
-bench-miss:
-	bash scripts/bench_miss.sh
+# Named testbench runs outside sign-off and CI, the short-line runs by default
+bench-runs:
+	bash scripts/bench_runs.sh
 
 # SRAM accesses and clock gate openings in the workload run, and the self-test
 activity:

@@ -137,9 +137,12 @@ class Case:
     # Passes
 
     def pass_header(self, lines, seed, bodies, gap=16, random_beats=False,
-                    hold=False, single=False, open_end=False, last_beats=0):
+                    hold=False, single=False, open_end=False, last_beats=0,
+                    short_line=None):
+        short_field = 0 if short_line is None else short_line + 1
         control = (gap | (random_beats << 16) | (hold << 17) | (single << 18)
-                   | (open_end << 19) | ((last_beats & 0xFF) << 20))
+                   | (open_end << 19) | ((last_beats & 0xFF) << 20)
+                   | ((short_field & 0xF) << 28))
         payload = [control, seed, len(bodies)]
         for body in bodies:
             payload += body.words()
@@ -1197,24 +1200,31 @@ class SopPair:
         self.seeds = (rng.randint(0, 0xFFFF), rng.randint(0, 0xFFFF))
 
 
-def sop_pair(case, pair, closed_by_sop):
+def sop_pair(case, pair, closed_by_sop, short_inside=False):
     """Both passes of a pair, the first closed by the second's pix_sop or
-    by a pix_eop on its last beat. Windows open on a short last line get
-    any answer, every other window its model result."""
+    by a pix_eop on its last beat. Windows open on a short line get any
+    answer, every other window its model result. With short_inside, the
+    short line is followed by one full line that pix_sol starts, and the
+    first pass ends with pix_eop."""
     load_changes(case, pair.first)
     lines = pair.first_lines
+    short_line = lines - 1
+    if short_inside:
+        lines += 1
+        closed_by_sop = False
     image = render(lines, pair.seeds[0], pair.first_scene)
     start, line_cycles = case.pass_header(lines, pair.seeds[0], pair.first_scene,
                                           gap=pair.line_gap,
                                           open_end=closed_by_sop,
-                                          last_beats=pair.last_beats)
+                                          last_beats=pair.last_beats,
+                                          short_line=short_line if short_inside else None)
     index = case.passes - 1
     results, reports = case.model.run_pass(lines, pair.seeds[0], pair.first_scene,
                                            image=image, pass_index=index)
     case.note_drain(results, start, line_cycles)
     for result in results + reports:
         window = case.model.active.windows[result.window]
-        if pair.last_beats and window.line_lo <= lines - 1 <= window.line_hi:
+        if pair.last_beats and window.line_lo <= short_line <= window.line_hi:
             case.expect_any(result.window, result.generation, index)
         else:
             case.expect(result)
@@ -1261,6 +1271,19 @@ def sop_short(closed_by_sop=True):
 
 def sop_short_eop():
     return sop_short(closed_by_sop=False)
+
+
+def sop_short_sol():
+    """The pairs of sop_short_eop with the short line inside the first pass,
+    ended by the pix_sol of one more full line."""
+    case = Case("sop_short_sol")
+    rng = random.Random(5005)
+    start(case)
+    for number in range(45):
+        pair = SopPair(rng, short=True)
+        if number % 3 == 0:
+            sop_pair(case, pair, False, short_inside=True)
+    return case
 
 
 def sop_edit():
@@ -1361,7 +1384,7 @@ def shown_edit(rng, table, scene, seed):
 
 RUNS = [workload, bodies, line0, bank_phase, straddle, host_reset, pix_reset,
         backpressure, early_eop, resets, commands, short_windows,
-        sop_close, sop_short, sop_short_eop, sop_edit]
+        sop_close, sop_short, sop_short_eop, sop_short_sol, sop_edit]
 
 
 # ----------------------------------------------------------------------------

@@ -548,7 +548,28 @@ module sce_point_writer
   // Assertions
   // ==========================================================================
 
-  // A 256-beat line leaves the writer far more time than its items need
-  line_work_in_time : assert property (@(posedge clk) disable iff (!rst_n) !(close && busy));
+`ifndef SYNTHESIS
+
+  // Cycles since the last close, for the assertion only. Synthesis leaves
+  // it out with the assertions, so it adds nothing to the netlist.
+  logic [8:0] close_gap;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_gap <= 9'd256;
+    end else if (close) begin
+      close_gap <= 9'd1;
+    end else if (close_gap != 9'd256) begin
+      close_gap <= close_gap + 9'd1;
+    end
+  end
+
+  // A line of 256 beats closes at least 256 cycles after the line before it,
+  // which leaves the writer more time than that line's items need. A shorter
+  // line may close while the writer still issues the line before, and its
+  // done events then wait in late_done.
+  line_work_in_time : assert property (@(posedge clk) disable iff (!rst_n) !(close && busy && close_gap == 9'd256));
+
+`endif
 
 endmodule

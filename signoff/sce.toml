@@ -82,14 +82,15 @@ reason = "scan chains are stitched by placement after synthesis"
 # -----------------------------------------------------------------------------
 
 # The bench of design.json holds the twelve runs that sign-off allows. The
-# runs on passes closed by the next pass's pix_sop use the same testbench
-# with their own case files (test plan, section 5.1). Sign-off's bench check
-# leaves an extra bench out; coverage and mutants run it.
+# runs on passes closed by the next pass's pix_sop or holding a short line
+# use the same testbench with their own case files (test plan, section
+# 5.1). Sign-off's bench check leaves an extra bench out; coverage and
+# mutants run it.
 [[extra_bench]]
 top       = "sce_tb"
 files     = ["tb/sce_tb_scene.sv", "tb/sce_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=sop_close", "+test=sop_short", "+test=sop_edit"]
+plusargs  = ["+test=sop_close", "+test=sop_short", "+test=sop_short_eop", "+test=sop_short_sol", "+test=sop_edit"]
 
 # -----------------------------------------------------------------------------
 # Clock-domain crossings

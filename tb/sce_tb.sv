@@ -435,8 +435,11 @@ module sce_tb;
   endtask
 
   task automatic stream_pass(int number, int lines, int gap, bit random_beats, bit hold, bit single,
-                             bit open_end, int last_beats);
+                             bit open_end, int last_beats, int short_line);
     int beats;
+    int short_at;
+
+    short_at = (short_line == 0) ? lines - 1 : short_line - 1;
 
     if (hold) begin
       wait (pass_release);
@@ -459,7 +462,7 @@ module sce_tb;
 
     for (int line = 0; line < lines && !single; line++) begin
       select_bodies(line);
-      beats = (line == lines - 1 && last_beats != 0) ? last_beats : LINE_WORDS;
+      beats = (line == short_at && last_beats != 0) ? last_beats : LINE_WORDS;
       for (int beat = 0; beat < beats; beat++) begin
         if (random_beats && $urandom_range(0, 15) == 0) begin
           repeat ($urandom_range(1, 2)) begin
@@ -1088,8 +1091,11 @@ module sce_tb;
     if (lines < 1 || lines > LINES_PER_PASS || (gap[18] && lines != 1)) begin
       abort($sformatf("pass of %0d lines", lines));
     end
-    if (gap[18] && gap[27:19] != '0) begin
+    if (gap[18] && gap[31:19] != '0) begin
       abort("a one-beat pass with an open end or a short line");
+    end
+    if (gap[31:28] != '0 && (gap[27:20] == '0 || int'(gap[31:28]) > lines)) begin
+      abort($sformatf("short line %0d in a pass of %0d lines", int'(gap[31:28]) - 1, lines));
     end
 
     // Arguments of a forked call are read when it starts, so the pass
@@ -1098,13 +1104,16 @@ module sce_tb;
     pass_count   = pass_count + 1;
     pass_running = 1'b1;
     pass_held    = gap[17];
-    if (gap[19] || gap[27:20] != '0) begin
+    if (gap[31:28] != '0) begin
+      $display("note: pass %0d of %0d lines, line %0d of %0d beats ended by pix_sol", number, lines,
+               int'(gap[31:28]) - 1, int'(gap[27:20]));
+    end else if (gap[19] || gap[27:20] != '0) begin
       ending = gap[19] ? "without pix_eop" : "with pix_eop";
       $display("note: pass %0d of %0d lines, last line %0d beats, ends %s", number, lines,
                (gap[27:20] != '0) ? int'(gap[27:20]) : LINE_WORDS, ending);
     end
     fork
-      stream_pass(number, lines, int'(gap[15:0]), gap[16], gap[17], gap[18], gap[19], int'(gap[27:20]));
+      stream_pass(number, lines, int'(gap[15:0]), gap[16], gap[17], gap[18], gap[19], int'(gap[27:20]), int'(gap[31:28]));
     join_none
   endtask
 

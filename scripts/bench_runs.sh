@@ -1,24 +1,25 @@
 #!/usr/bin/env bash
 # ============================================================================
-# bench_miss.sh    Testbench runs kept out of sign-off as misses
+# bench_runs.sh    Named testbench runs outside sign-off
 # ============================================================================
 
-# Sign-off's coverage and mutants checks need every run of their benches to
-# pass, so a run that fails on the present RTL is run here instead.
+# RTL=FOLDER builds the bench from that folder's copy of the RTL, so that a
+# run can be repeated on an earlier release.
 
 set -u
-runs=${*:-sop_short_eop}
-out=build/bench_miss
+runs=${*:-sop_short_eop sop_short_sol}
+rtl=${RTL:-rtl}
+out=build/bench_runs
 mkdir -p "$out"
 
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' | sed "s#rtl/#$rtl/#g")
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  -j 2 --threads 1 --top-module sce_tb -Irtl -Mdir "$out/obj" -o bench \
+  -j 2 --threads 1 --top-module sce_tb -I$rtl -Mdir "$out/obj" -o bench \
   $files tb/sce_tb_scene.sv tb/sce_tb.sv tb/models/sg13g2_slgcp_1.v \
   $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   -DFUNCTIONAL > "$out/build.log" 2>&1 \
-  || { echo "BENCH MISS: the bench does not build, see $out/build.log"; exit 1; }
+  || { echo "bench_runs: the bench does not build, see $out/build.log"; exit 1; }
 
 failed=0
 for name in $runs; do
