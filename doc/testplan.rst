@@ -192,8 +192,8 @@ short_windows    two windows of one to three lines that end on the same line of
                  eight sweeps (S1)
 ===============  ====================================================================
 
-5.1 Passes closed by pix_sop
-----------------------------
+5.1 Passes closed by pix_sop, and short lines
+---------------------------------------------
 
 The bench of ``design.json`` holds twelve runs, the most that sign-off takes.
 The runs below use the same testbench as an extra bench of the sign-off
@@ -222,6 +222,11 @@ sop_short        45 pairs as in sop_close whose first pass (two or three lines)
                  checked exactly
 sop_short_eop    every third pair of sop_short with ``pix_eop`` on the short
                  line's last beat instead
+sop_short_sol    the pairs of sop_short_eop with one more full line after the
+                 short line, started by ``pix_sol`` after the line gap of 0 to
+                 16 cycles, and ``pix_eop`` on its last beat; windows open on
+                 the short line answer once with any content, every other
+                 window is checked exactly
 sop_edit         a window edit taken on ``host_in`` 0 to 3 ``clk_pix`` cycles
                  (plus up to one ``clk_host`` cycle) after the ``pix_sop`` of a
                  pass that activates a committed table, whole or with only its
@@ -233,15 +238,15 @@ sop_edit         a window edit taken on ``host_in`` 0 to 3 ``clk_pix`` cycles
 
 The expected packets come from the reference model, which ends a pass after
 its last line whichever beat closes it, as the interface requires (section
-4). sop_close, sop_short and sop_edit pass on the present RTL.
+4). Every run of the table passes on the present RTL.
 
-sop_short_eop is a listed miss, kept out of the extra bench because it fails
-and ``make bench-miss`` runs it. A last line of up to 24 to 32 beats, ended by
-``pix_eop`` 8 idle cycles after a full line, closes while the point writer
-still issues the full line, and the writer's assertion
-``line_work_in_time`` stops the run. The interface allows such a line and
-requires an answer for every window. A short line ended by ``pix_sol``
-inside a pass has not been run.
+A short line of a few beats that follows a line on which several windows end
+closes while the point writer still issues that line. Its done events then
+wait in ``late_done``, and the writer's assertion ``line_work_in_time``
+checks only a close that comes at least 256 cycles after the one before it,
+as that of every 256-beat line does. sop_short_eop and sop_short_sol catch
+an assertion that checks every close. ``make bench-runs`` repeats both runs
+outside sign-off, and with ``RTL=FOLDER`` on another copy of the RTL.
 
 5.2 Reset removal skew
 ----------------------

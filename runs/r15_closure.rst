@@ -228,8 +228,11 @@ placement by unit are in ``r15_final.png`` and ``r15_units.png``.
   ``ce3074d``. A rebuild of r15 from an empty build/ has not been run.
 - The fourth round has no extraction after its own two cells; sign-off's
   is the only timing of them.
-- The kit's extra DRC rules have not yet run to their end on the r15 GDS
-  (row ``own:drc_extra:r15``).
+- The kit's extra DRC rules ran on the r15 GDS after the release
+  (``signoff run signoff/sce_drc_extra.toml --only drc -j 3``, 06:00 to
+  08:36): PASS, 862 rules, 0 markers, SRAMs as black boxes and density not
+  checked (``r15_drc_extra.txt``). The row ``own:drc_extra:r15`` was
+  removed.
 - The testbench run sop_short_eop fails on the point writer's assertion
   ``line_work_in_time`` (test plan, section 5.1), on this RTL as on
   release 1.2.
