@@ -16,21 +16,22 @@ supply pins are straps on TopMetal1, and TopMetal2 is left to the chip.
 
 Every figure in this document names the run that made it, mostly in a Run
 column of its table. Runs are those of the run table (SCE runs, section 1).
-Release 1.4 of the block is the database of run r15 (run r14's layout,
-``make signoff`` from a fresh clone of commit ``3b5be66``, continued from
-its third routed repair round with the fourth round of commit
-``83d54f2``), with the views in ``views/`` and the configuration of commit
-``58eb5f9``. It repairs two RTL faults of release 1.2 (late table
-activation after a ``pix_sop`` that closes an open pass, and a false
-host-side reset bit after a pixel-side reset) and keeps its flow, die, pins,
-SRAM rows, supply straps and hand-off ports. Its release run r15r ended in
-SIGNOFF PASS (section 11). The kit's extra DRC rules have not yet run to their end on its GDS (section 9). Release 1.3 (run r14,
-commit ``457e8c2``) failed sign-off on one hold path and is replaced by
-release 1.4. Release 1.2 was the database of run r13 (commit ``e45216b``,
-SIGNOFF PASS), release 1.1 that of run r10 and release 1.0 that of run r09
-(section 11). Figures that name run r13 or r13r were not measured again on
-r15 unless section 11 gives them, and the die, pins and supply straps are
-those of run r02, which later runs keep.
+Release 1.5 of the block is the database of run r16 (``make signoff``
+from a fresh clone of commit ``ab4494f`` with an empty build/), with the
+views in ``views/`` and the configuration of commit ``bbb2e01``. Its RTL
+differs from that of release 1.4 only in a simulation assertion, its
+synthesized netlist and every database equal those of release 1.4 (run
+r15) byte for byte, and its GDS equals r15's but for its dates. Releases
+1.4 and 1.5 repair two RTL faults of release 1.2 (late table activation
+after a ``pix_sop`` that closes an open pass, and a false host-side reset
+bit after a pixel-side reset) and keep its flow, die, pins, SRAM rows,
+supply straps and hand-off ports. The release run r16r ended in SIGNOFF
+PASS (section 11). Release 1.3 (run r14, commit ``457e8c2``) failed
+sign-off on one hold path. Release 1.2 was the database of run r13 (commit
+``e45216b``, SIGNOFF PASS), release 1.1 that of run r10 and release 1.0
+that of run r09 (section 11). Figures that name run r13 or r13r were not
+measured again on r15 or r16 unless section 11 gives them, and the die,
+pins and supply straps are those of run r02, which later runs keep.
 
 The outline is given in the following table.
 
@@ -452,19 +453,14 @@ within 0.5 ns (41,894 shapes in r13, up to 0.83% of the die on a layer).
 With an earlier fill of the same rules, the kit's density deck passed every
 metal from Metal1 to TopMetal1 (36 to 42%), Activ (36.1%) and GatPoly
 (23.2%) on the r03 database, in the global rules and in every 800 um
-window; it was not run on the r10 or r13 GDS. Sign-off leaves the kit's extra DRC
-rules out of the block's run, as a release of over 10,000 cells does. Their
-separate run (``signoff/sce_drc_extra.toml``, 862 rules with the main ones)
-passed on the r07 GDS with no marker (2 h 5 min), and on the r09 GDS of
-release 1.0 (sha256 7ddabcc8...ee16c9b7): 862 rules, no marker, 2 h 22
-min on 3 cores. On the r10 GDS of release 1.1 (sha256 7ec8f975...6ab9306f)
-it passed too: 862 rules, no marker, 2 h 51 min on 3 cores beside another
-layout run (runs/r10_drc_extra.txt). They have not run on the r13 GDS of
-release 1.2 (sha256 b678da8c...58d0d16e), nor on the r14 GDS of release
-1.3, and not yet to their end on the r15 GDS of release 1.4 (sha256
-73e222c2...babc323e); the row ``own:drc_extra:r15`` of signoff/pending
-holds that. The chip should run the extra rules on its
-own GDS.
+window; it was not run on later GDS files. Sign-off leaves the kit's extra
+DRC rules out of the block's run, as a release of over 10,000 cells does.
+Their separate run (``signoff/sce_drc_extra.toml``, 862 rules with the main
+ones, SRAM macros as black boxes) passed on the r15 GDS of release 1.4
+(sha256 73e222c2...babc323e) with no marker, in 2 h 36 min on 3 jobs
+(runs/r15_drc_extra.txt). The r16 GDS of release 1.5 equals it but for its
+dates, and the rules were not run on it again. The chip should run the
+extra rules on its own GDS.
 
 Neither the flow's extraction nor sign-off's sees the fill. Drawn as
 grounded metal (``make fill-timing``, an upper bound, since the fill
@@ -553,16 +549,18 @@ netlist (+0.522 ns at fast in r13r; +0.340 ns in r10r).
 11. Sign-off state
 ==================
 
-Release 1.4 is the database of run r15. Its release run (run r15r,
-``signoff run --release`` on the r15 build at commit ``58eb5f9``, views
-committed) ended in SIGNOFF PASS: 30 checks passed, the goals and the
-record among them; lock, frozen, levels and faults not applicable. The
-figures of r15 are given in the following table, with those of release
-1.3 (run r14s), which failed on one hold path that r15's fourth repair
-round mended.
+Release 1.5 is the database of run r16, which equals that of release 1.4
+(run r15) byte for byte. Its release run (run r16r, ``signoff run
+--release`` on the r16 build at commit ``bbb2e01``, views committed) ended
+in SIGNOFF PASS: 30 checks passed, the goals and the record among them;
+lock, frozen, levels and faults not applicable. Its check items read as
+those of r15r (release 1.4) but for coverage, which counts the lines of
+the new assertion. The figures are given in the following table, with
+those of release 1.3 (run r14s), which failed on one hold path that the
+fourth repair round mended.
 
 ======================================  ==========================================  ==========================================
-Figure                                  r15r (release 1.4)                          r14s (release 1.3, not signed off)
+Figure                                  r16r (release 1.5), as r15r (1.4)           r14s (release 1.3, not signed off)
 ======================================  ==========================================  ==========================================
 setup WNS at slow, func / shift         +0.102 / +8.723 ns, TNS 0 in both modes     +0.102 / +8.723 ns, TNS 0 in both modes
 setup WNS, func, typical / fast         +3.193 / +3.859 ns                          +3.192 / +3.859 ns
@@ -576,13 +574,15 @@ cell area                               2,458,381 um2                           
 IR drop                                 0.117% (VSS), 0.172% (VDD)                  0.117% (VSS), 0.172% (VDD)
 DRC / LVS                               clean (main rules) / clean, 367,706         clean (main rules) / clean, 367,706
                                         instances                                   instances
-setup at slow with grounded fill        +0.042 ns (``make fill-timing``, r15)       +0.042 ns (``make fill-timing``, r14)
+DRC, extra rules (separate run)         clean, 862 rules, on the r15 GDS            not run
+setup at slow with grounded fill        +0.042 ns (``make fill-timing``, r16)       +0.042 ns (``make fill-timing``, r14)
 ======================================  ==========================================  ==========================================
 
-The own checks of the r15 chain passed, the strict antenna deck (2 gates
-marked, none over a ratio of 220) and the fill-timing bound among them
-(runs/r15_closure.rst, section 5). The kit's extra DRC rules have not yet
-run to their end on the r15 GDS.
+The own checks of the r16 chain passed, the strict antenna deck (2 gates
+marked, none over a ratio of 220), the fill-timing bound and the
+cross-kit comparison among them (runs/r16_closure.rst, section 5). The
+kit's extra DRC rules passed on the r15 GDS, which the r16 GDS equals but
+for its dates (section 9).
 
 Release 1.2 is the database of run r13, the closure run from a fresh clone
 of commit ``004481d`` with an empty build/. Its release run (run r13r,

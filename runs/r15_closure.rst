@@ -225,7 +225,9 @@ placement by unit are in ``r15_final.png`` and ``r15_units.png``.
 - Rounds 1 to 3 of r15 are r14's (``5_4_eco_1.odb`` and ``5_4_eco_2.odb``
   from r14's first try, round 3 from its rerun at ``ce3074d``); rounds 1
   to 3 of ``flow/eco.tcl`` at ``83d54f2`` run the same code as at
-  ``ce3074d``. A rebuild of r15 from an empty build/ has not been run.
+  ``ce3074d``. A rebuild of r15 from an empty build/ was not run here;
+  run r16 (``r16_closure.rst``) later gave every database of r15 from an
+  empty build/.
 - The fourth round has no extraction after its own two cells; sign-off's
   is the only timing of them.
 - The kit's extra DRC rules ran on the r15 GDS after the release

@@ -114,6 +114,9 @@ r14s  af25705   sign-off           +0.102  0       -0.005  0         0     6.45 
 r15c  83d54f2   repair, round 4    +0.102  0       -0.005  .         0     6.45 (die)  .
 r15s  9bd782a   sign-off (chain)   +0.102  0       +0.017  0         0     6.45 (die)  .
 r15r  58eb5f9   release            +0.102  0       +0.017  0         0     6.45 (die)  .
+r15b  bbb2e01   sign-off (r15 db)  +0.102  0       +0.017  0         0     6.45 (die)  .
+r16c  ab4494f   rebuild, round 4   +0.102  0       -0.005  .         0     6.45 (die)  .
+r16r  bbb2e01   release (chain)    +0.102  0       +0.017  0         0     6.45 (die)  .
 ====  ========  =================  ======  ======  ======  ========  ====  ==========  ======
 
 2. Records
@@ -253,5 +256,12 @@ entries of ``a2b1b17`` (signoff 1.6d): synthesis misses 80 MHz at
 ss_100C_1v60 by 1.036 ns (TNS -45.2 ns, 98 endpoints), 86,809 cells by
 sign-off's count, and sign-off ended in SIGNOFF OPEN with 11 checks
 passed, every open item under a ``tool:`` row of signoff/pending.
+Run r16 (``r16_closure.rst``) is ``make signoff`` from a fresh clone of
+``ab4494f`` with an empty build/ (12 threads); every database equals r15's
+byte for byte, and row r16c is the extraction before its fourth round.
+Row r15b is sign-off with ``--record`` on the r15 build at ``bbb2e01``,
+whose synthesized netlist equals r15's, and r16r the release run of the
+r16 chain at ``bbb2e01``. Release 1.5 is r16. Run k04 repeats k03 on a
+fresh clone of ``bbb2e01``, with the same result.
 The placement repair of p05r is a full repair_timing; p02r, p03r and p04r used six
 passes without pin swaps, and a full repair of p04 gave -0.526 ns.

@@ -11,53 +11,61 @@ SG13G2, and the sign-off configuration.
 
 ![Routed layout, run r15](runs/r15_final.png)
 
-The picture shows the routed block of run r15, the database of release
-1.4: the two SRAM rows (pins facing the central channel), the logic packed
-along the channel, and the TopMetal1 supply straps. The placement by unit
-is in runs/r15_units.png.
+The picture shows the routed block of run r15, whose database release 1.5
+(run r16) rebuilds exactly: the two SRAM rows (pins facing the central
+channel), the logic packed along the channel, and the TopMetal1 supply
+straps. The placement by unit is in runs/r15_units.png.
 
 ## Status
 
-**Release 1.4, commit `58eb5f9` with the r15 build: SIGNOFF PASS (run
-r15r, `signoff run --release`: 30 passed; lock, frozen, levels and faults
-not applicable). The kit's extra DRC rules, which sign-off leaves out, have
-not yet passed on its GDS (see Open).**
+**Release 1.5, commit `bbb2e01` with the r16 build: SIGNOFF PASS (run
+r16r, `signoff run --release`: 30 passed; lock, frozen, levels and faults
+not applicable). The kit's extra DRC rules, which sign-off leaves out, are
+clean on the r15 GDS, which the r16 GDS equals but for its dates.**
 
-Release 1.4 repairs two RTL faults of release 1.2 and keeps its flow,
-outline, pins, SRAM rows, power grid, limits and goals:
+Release 1.5 changes one simulation assertion of release 1.4. The point
+writer's `line_work_in_time` checks only a line that closes at least 256
+cycles after the line before it, as every 256-beat line does, so a short
+line that the interface allows no longer stops a simulation. Its cycle
+count is left out of synthesis, and the synthesized netlist is that of
+release 1.4 (same sha256). The testbench runs sop_short_eop and
+sop_short_sol (a short last line ended by `pix_eop`, and a short line inside
+a pass ended by `pix_sol`) fail at the assertion on the RTL of release 1.4
+and pass on the present RTL (doc/testplan.rst, section 5.1).
 
-- A `pix_sop` that closes an open pass after the 128-cycle gap now
-  activates its table at once. In release 1.2 the activation came about 12
-  cycles late, so the first nine beats of line 0 were compared with the
-  slot's previous window (one result in 15 to 30 wrong) and edits just
-  after the `pix_sop` were answered `BUSY`.
+Releases 1.4 and 1.5 repair two RTL faults of release 1.2 and keep its
+flow, outline, pins, SRAM rows, power grid, limits and goals:
+
+- A `pix_sop` that closes an open pass after the 128-cycle gap activates
+  its table at once. In release 1.2 the activation came about 12 cycles
+  late, so the first nine beats of line 0 were compared with the slot's
+  previous window (one result in 15 to 30 wrong) and edits just after the
+  `pix_sop` were answered `BUSY`.
 - The chains that bring each reset port into the other domain have no
-  reset, so a pixel-side reset alone cannot report a host-side reset
-  (bit 9 of the RESET status) through a one-edge skew of reset removal.
+  reset, so a pixel-side reset alone cannot report a host-side reset (bit 9
+  of the RESET status) through a one-edge skew of reset removal.
 
 The testbench runs `sop_close`, `sop_short` and `sop_edit` (extra bench of
 signoff/sce.toml) and `make reset-skew` catch both faults on the RTL of
 release 1.2 and pass on the present RTL (doc/testplan.rst, section 5).
 
-The closure run r14 (runs/r14_closure.rst) built the repaired RTL (commit
-`3b5be66`) with `make signoff` from a fresh clone on 12 threads; it was
-release 1.3 (commit `457e8c2`), which failed sign-off on one hold path
-(-0.0047 ns at fast, bank 3's SRAM pin `A_DIN[62]`) that its third routed
-repair round had mended on its estimate only. The routed repair now has a
-fourth round (commit `83d54f2`): it extracts the third round's wires and
-puts a delay cell in front of each endpoint within 0.02 ns of a hold miss.
-Run r15 (runs/r15_closure.rst) ran that round on a copy of the r14 build
-from its third round's database (two delay cells, four nets routed again,
-27 minutes to GDS); its release run r15r at commit `58eb5f9` passed. The
-goals hold: 38.53 mW on the workload (goal 40.9) and 2,458,381 um2 of cells
-(goal 2,480,000).
+Run r16 (runs/r16_closure.rst) built release 1.5 with `make signoff` from
+a fresh clone of commit `ab4494f`, build/ empty, on 12 threads, in 3 h 46
+min to GDS, and ran the chain's sign-off and own checks as `make release`
+in the same clone at `bbb2e01`. Every stage's database, the final one
+included, equals that of run r15 (release 1.4) byte for byte, and the GDS
+equals r15's but for its dates, so the release flow (four routed repair
+rounds, flow commit `83d54f2`) rebuilds the layout exactly. The goals hold: 38.53 mW on the
+workload (goal 40.9) and 2,458,381 um2 of cells (goal 2,480,000).
 
 The figures below come from the runs named in the table (runs/runs.rst,
-runs/r15_closure.rst, runs/r13_closure.rst): release 1.4 is commit
-`58eb5f9` with the r15 build (run r15r, and the r15 chain's own checks),
-release 1.2 commit `e45216b` with the r13 build (run r13r).
+runs/r16_closure.rst, runs/r15_closure.rst, runs/r13_closure.rst): release
+1.5 is commit `bbb2e01` with the r16 build (run r16r, and the r16 chain's
+own checks), release 1.2 commit `e45216b` with the r13 build (run r13r).
+Release 1.4 (commit `58eb5f9`, run r15r) gave the same figures as 1.5 but
+for the testbench rows.
 
-| Target | Limit | Release 1.4 (r15) | Release 1.2 (r13) |
+| Target | Limit | Release 1.5 (r16) | Release 1.2 (r13) |
 |---|---|---|---|
 | setup WNS / TNS at slow, functional / shift mode | >= 0 | +0.102 / +8.723 ns, TNS 0 | +0.105 / +10.444 ns, TNS 0 |
 | setup at typical / fast, functional mode | >= 0 | +3.193 / +3.859 ns | +3.226 / +3.989 ns |
@@ -73,8 +81,8 @@ release 1.2 commit `e45216b` with the r13 build (run r13r).
 | cell area (goal) | <= 2,480,000 um2 | 2,458,381 um2 | 2,475,832 um2 |
 | window_cycles | <= 3,600 | 3,454 | 3,454 |
 | pass_tail_cycles | <= 7,500 | 6,686 | 6,686 |
-| testbench runs on the RTL | all pass | 12 of 12 (16 items), extra bench 3 of 3; sop_short_eop fails (listed miss) | 12 of 12 |
-| line and branch coverage | >= 90% | 97.85%, 96.53% by the own bench (97.94%, 96.95% with the extra bench) | 97.83%, 96.64% |
+| testbench runs on the RTL | all pass | 12 of 12 (16 items), extra bench 5 of 5 | 12 of 12 |
+| line and branch coverage | >= 90% | 97.85%, 96.55% by the own bench (98.49%, 97.66% with the extra bench, run r15b) | 97.83%, 96.64% |
 | mutants caught | 85% of 30, 70% of 20 | 96.7%, 95% | 96.7%, 95% |
 | synthesized cells | planned 32,000; ceiling 96,000 (buffers and ties aside) | 91,318 logic cells, 112,590 by sign-off's count | 91,413 aside (112,713 by sign-off's count) |
 | hand-off views rebuilt | equal | 9 of 9 | 9 of 9 |
@@ -82,34 +90,26 @@ release 1.2 commit `e45216b` with the r13 build (run r13r).
 | scan shift through every chain | all bits | 8 of 8 chains | 8 of 8 chains |
 | setup with the fill drawn as grounded metal (upper bound) | >= 0 | +0.042 ns | +0.043 ns |
 | strict antenna deck | ratio <= 220 | pass, 2 gates marked (200.7), none over 220 | pass, worst 200.6 |
-| kit's extra DRC rules | clean | not yet run to its end on the r15 GDS (pending row `own:drc_extra:r15`) | not run on the r13 GDS; clean on release 1.1's |
-| cross-kit result words, workload | identical | 484 of 484 identical in value and cycle, at 8.47 and 12.5 ns (r15 chain) | 484 of 484 |
+| kit's extra DRC rules | clean | clean on the r15 GDS (862 rules, 2 h 36 min on 3 jobs), equal to r16's but for dates | not run on the r13 GDS; clean on release 1.1's |
+| cross-kit result words, workload | identical | 484 of 484 identical in value and cycle, at 8.47 and 12.5 ns (r16 chain) | 484 of 484 |
 | RESET status after a skewed pixel-side reset release | bit 8 alone | pass, 4 of 4 cases (`make reset-skew`) | bit 9 set as well |
 
-The release 1.4 column is sign-off's release run r15r and the r15 chain's
-own checks (runs/r15_closure.rst, section 5); the coverage with the extra
-bench is that of the chain's record run r15s. The release 1.2 column is
-r13r and the r13 chain.
+The release 1.5 column is sign-off's release run r16r and the r16 chain's
+own checks (runs/r16_closure.rst); the coverage with the extra bench is that
+of run r15b, sign-off with `--record` on the same RTL and an equal
+database. The release 1.2 column is r13r and the r13 chain.
 
 Open:
 
-- The kit's extra DRC rules have not yet run to their end on the r15 GDS
-  (row `own:drc_extra:r15`; they passed on release 1.1's GDS and did not
-  run on those of r13 and r14).
-- The routed repair rounds 1 to 3 of r15 are those of r14, and a rebuild of
-  release 1.4 from an empty build/ has not been run. The fourth round has
-  no extraction after its own cells; sign-off's is their only timing.
-- The testbench run sop_short_eop (`make bench-miss`) fails on the point
-  writer's assertion `line_work_in_time`: a last line of up to 32 beats
-  ended by `pix_eop` 8 cycles after a full line closes while the writer
-  still issues the full line. The interface allows such a line. It is kept
-  out of sign-off's benches, whose coverage and mutants checks need every
-  run to pass.
+- The fourth routed repair round has no extraction after its own cells;
+  sign-off's is their only timing.
+- The kit's extra DRC rules ran on the r15 GDS, not again on the r16 GDS,
+  which equals it but for its dates (`scripts/gds_compare.py`).
 - The status answer bound of the interface (section 9) is derived from the
   RTL's stage counts and has not been measured as a bound.
 - Sign-off's power check leaves out the SRAM access energy that the
   Liberty gives under the macro's enable conditions (tried again with
-  signoff 1.6d on r14: still about 3 uW a macro); the row stays in
+  signoff 1.6d in run r15b: still 2.9 to 3.1 uW a macro); the row stays in
   signoff/pending as a `tool:` row, and the configuration adds the count
   from `make activity`.
 - The GDS carries the date of its build, so a rebuild's sha256 differs
@@ -123,18 +123,15 @@ Open:
   doc/integration.rst, section 9.
 - The timing models are optimistic against flat timing when the chip
   applies derates and on the resets; doc/integration.rst, section 10.1,
-  gives the margins of release 1.2, which were not measured again for r14
-  or r15.
-- The sky130 reference misses 80 MHz at synthesis by 1.036 ns (at
-  `e45216b`, and the same on the present RTL in run k03), and its layout
-  checks do not apply to a synthesized-only netlist (`tool:` rows). Run
-  k03 (`make sky130` and `signoff run signoff/sce_sky130.toml --record`
-  with signoff 1.6d, on a fresh clone of `58eb5f9`) ended in SIGNOFF OPEN:
-  11 passed, every open item under a `tool:` row, which still stand
-  (extraction stops with RCX-0081 on a die of zero area); its crossings
-  passed 11 of 11 once its configuration no longer named the clear chains
-  as reset targets (commit `a2b1b17`), and its record is in
-  runs/signoff.csv.
+  gives the margins of release 1.2, which were not measured again for
+  later releases.
+- The sky130 reference misses 80 MHz at synthesis by 1.036 ns, and its
+  layout checks do not apply to a synthesized-only netlist (`tool:` rows).
+  Run k04 (`make sky130` and `signoff run signoff/sce_sky130.toml
+  --record` with signoff 1.6d, on a fresh clone of `bbb2e01`) ended in
+  SIGNOFF OPEN: 11 passed, every open item under a `tool:` row, which still
+  stand (extraction stops with RCX-0081 on a die of zero area); its record
+  is in runs/signoff.csv.
 - Weaknesses kept (doc/design_review.rst, section 3): the 128-cycle minimum
   gap between passes, one OVERRUN or TRUNCATED packet per window over two
   passes, the RESET status bit 9 ambiguity when the resets come close
@@ -169,8 +166,9 @@ database, runs the cross-kit comparison with its self-test, counts the
 workload's SRAM accesses and clock gate openings (`make activity`) with its
 self-test, and runs the reset removal skew bench (`make reset-skew`) with
 its self-test on the RTL of release 1.2. It takes about 30 minutes.
-`make bench-miss` runs the testbench runs that fail on the present RTL
-(sop_short_eop), outside CI.
+`make bench-runs` repeats the short-line runs sop_short_eop and
+sop_short_sol outside sign-off and CI, and `RTL=FOLDER make bench-runs` on
+another copy of the RTL.
 
 `make signoff` builds the block from the checkout to GDS (the repair stage
 included) on 12 threads, builds the hand-off views (`make views`), and then
