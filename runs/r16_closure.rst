@@ -181,11 +181,12 @@ cross-kit self-test  23 s      pass       the late SRAM wrapper fails the compar
 activity             32 s      pass       the workload's SRAM accesses and gate openings
 ===================  ========  =========  ===================================================
 
-Every step of the chain passed, its sign-off step r16r included. The
-power census (``make power-census``, which divides the sign-off power report
-by cell group) was still running on the r16 chain when this record was
-written; on the equal database of r15 it gave the table of
-``r15_closure.rst``, section 5.
+The chain ended with 23 steps passed and 0 failed, its sign-off step r16r
+included, at 02:58. The power census (``make power-census``, 191 s) divides
+r16r's power report (37.927 mW in its instance table, plus the 0.603 mW of
+SRAM accesses that the configuration adds) by cell group exactly as it
+divided r15s's (``r15_closure.rst``, section 5): clock tree buffers and
+inverters 17.936 mW, registers 17.372 mW, logic 1.116 mW.
 
 6. sky130 reference
 ===================
